@@ -1,0 +1,266 @@
+ACU plan
+========
+
+The ACU is the asynchronous global-to-shared copy unit of one SM, built
+together with the SM's 64 KB of shared memory in ASAP7 at 1.0 GHz. A warp
+hands it a copy of up to 32 lanes. The unit groups the lanes by 128-byte line,
+sends one L1 request per group, keeps the lane records in a pending table
+while the request is out, and writes each returned chunk, zero-filled past
+its source size, into eight shared-memory banks. The LSU uses the same banks
+through its own port and always wins. A commit-group tracker counts what each
+warp has outstanding and releases waits in order. The port-level behaviour is
+in doc/interface.rst; this page explains how the block is built and derives
+its main sizes.
+
+Why 1.0 GHz
+-----------
+
+The L2 delivers 6.1 TB/s to 96 SMs, which is one 64-byte beat per SM per
+cycle at 1.0 GHz (6.1e12 / 96 / 64 = 0.99e9). The return path therefore takes
+one beat every cycle, and every stage behind it (extraction, bank writes,
+tracker) is sized for that rate.
+
+Units
+-----
+
+============== ======= ========================================================
+Unit           Clock   Job
+============== ======= ========================================================
+intake         clk_sm  input registers, two 32-lane warp buffers, command
+                       slot, group stamping and tokens, open-group pointers
+coalescer      clk_sm  leader line, 32-lane match, one request a cycle, tag
+                       free list, request limit
+pending table  clk_sm  four fakeregfile_128x64, one 256-bit row a tag at 8
+                       lanes, half a row at 4
+return unit    clk_sm  skid buffer, in-flight halves per tag, extraction,
+                       zero fill, same-row merge, per-bank copy-write queues
+bank slice x8  clk_sm  one fakeram7_256x256 each, LSU first, merge register,
+                       re-read, progress rule
+LSU port       clk_sm  notch-edge input and output registers, ready registers
+tracker        clk_sm  48 x 4 group counters, eight completions a cycle,
+                       in-order retirement, release vector
+AHB slave      clk_fab registers, count snapshots, crossings to clk_sm
+============== ======= ========================================================
+
+A copy of 32 lanes of 16 bytes, coalesced, is four lines: four requests of
+eight lanes (eight of four lanes) and eight returned beats. It enters in four
+cycles and leaves in eight, so the intake is never the limit. Two warp
+buffers let one fill while the other is coalesced.
+
+Lane record
+~~~~~~~~~~~
+
+Each lane of a request is kept as a 32-bit record in the pending table.
+
+====== ========================================================================
+Bits   Field
+====== ========================================================================
+31     valid
+30:26  word offset of the chunk in the 128-byte line (global address [6:2])
+25:21  source size, 0 to 16 bytes
+20:19  size code
+18:5   shared address [15:2]
+4:0    spare; lanes 0 and 1 carry the request's warp (6 bits) and group (2)
+====== ========================================================================
+
+At 8 lanes a request fills a 256-bit row and there are 128 tags. At 4 lanes a
+row holds two requests, written through the regfiles' write enables, and there
+are 256 tags, so the bytes in flight stay the same. ``LANES_PER_REQ`` is set
+at the first synthesis to the value whose cell count lies nearer 52,000
+(runs/).
+
+Group accounting
+~~~~~~~~~~~~~~~~
+
+The tracker counts charges, not lanes. A group is charged one token when a
+copy's beat 0 is accepted, one for each request at issue, and one for each row
+write that a returned beat queues. The token is removed when the copy's last
+request issues (at once for a copy with no valid lane), the request's charge
+when its last beat has been queued, and a row write's charge when a bank slice
+performs it. A group whose count is zero is complete once every older group of
+the warp is, so groups retire in order, and a wait of N releases when at most N
+committed groups remain. The counters are 12 bits: the most a group can hold
+is every tag's eight row writes and its charge (128 x 9 at 8 lanes, 256 x 5 at
+4 lanes) plus the tokens of two buffered copies, which is under 1,300.
+
+Completion events from the eight slices are registered, the counters update in
+one cycle with every delta of that cycle, and the release is judged from the
+updated counts and registered, so a release comes at most four cycles after
+the write that allows it.
+
+Memories
+--------
+
+=============== ================== ============= =================================
+Instance        Macro              Size (um)     Use
+=============== ================== ============= =================================
+pending 0..3    fakeregfile_128x64 8.36 x 33.60  64 bits of each 256-bit row
+bank 0..7       fakeram7_256x256   33.25 x 84.00 256 rows of 32 bytes
+=============== ================== ============= =================================
+
+Shared address bits [7:5] select the bank, [15:8] the row and [4:0] the byte,
+so consecutive 32-byte rows rotate over the banks. The bank macro has no write
+mask, so every LSU write and every partial copy write is a read-merge-write.
+The merge is combinational from ``rd_out`` to ``wd_in`` inside the slice: the
+macro's 0.22 ns clock-to-output, with the 10% derate for its typical-only
+view, leaves about 0.6 ns for the byte multiplexer and the wire. Both macros
+have only a typical Liberty view, so every figure that rests on their timing
+or power is an estimate. The kit's regfile model has the wrong ports and its
+RAM model ORs writes into the array, so the project has its own models
+(model/macros/).
+
+LSU read in five stages
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The LSU read latency is five cycles for every bank, the far banks 6 and 7
+included (about 250 um of route each way).
+
+===== ============================= ==========================================
+Stage Register                      Budget of the path into it (ps, at SS)
+===== ============================= ==========================================
+1     notch-edge input register     400 outside delay, about 500 left for the
+                                    input buffer and ready logic
+2     bank-side register, channel   clock-to-output, 250 um of repeated wire
+                                    (about 200), address decode
+3     SRAM                          setup of the macro
+4     read register, channel        220 x 1.1 clock-to-output, half select
+5     notch-edge output register    250 um of repeated wire, then 400 outside
+===== ============================= ==========================================
+
+Clocks, resets and modes
+------------------------
+
+=============== ========== ============================ ==========================
+Clock           Period     Edge of the die              Use
+=============== ========== ============================ ==========================
+clk_sm          1.0 ns     bottom, near the middle      everything but the AHB
+clk_fab         2.0 ns     left                         AHB slave; asynchronous
+tclk0..tclk2    10 ns      left                         shift, rising at 0,
+                                                        3.333 and 6.667 ns
+=============== ========== ============================ ==========================
+
+Each reset synchronizer asserts its domain's reset asynchronously through the
+kit's asynchronous-reset flop and releases it on the third clock edge. It is
+left out of scan and bypassed in test mode, so the tester drives the reset
+directly. Every other flop has a synchronous reset or none, because no ASAP7
+scan flop has an asynchronous one. The domain's reset also opens every clock
+gate, so gated flops are reset too.
+
+Crossings between clk_fab and clk_sm are two-flop synchronizers on single
+bits. Settings and counts cross as data held still under a request and
+acknowledge that loop continuously, so either side reloads the other after
+its reset without any software action.
+
+In shift mode each flop runs on the test clock of its chain group, so the
+tester's supply sees a third of the flops switch on each edge. In capture all
+groups run on tclk0. The group clock multiplexers sit at the clock roots. They
+are inserted by the scan step after the first placement, not in the RTL, and
+are transparent in functional mode for equivalence. The chip's test controller
+stops all three phases low while ``scan_en`` changes, so the multiplexers
+never switch a running clock.
+
+Timing budgets
+--------------
+
+Functional port budgets, counted from the mean clock arrival at the port
+registers, with a minimum delay of zero:
+
+======== ================== ======= ======== ====================================
+Prefix   Edge               Clock   In / out Note
+======== ================== ======= ======== ====================================
+cp\_     notch, vertical    clk_sm  400/400  ``cp_ready`` registered
+lsu\_    notch, horizontal  clk_sm  400/400  ``lsu_ready`` registered
+l1\_     bottom             clk_sm  500/500  ``l1_ret_ready`` registered
+rel\_    left               clk_sm  -/550    registered
+ahb\_    left               clk_fab 900/900
+======== ================== ======= ======== ====================================
+
+Setup uncertainty is 30 ps on clk_sm, 60 ps on clk_fab and 200 ps on the test
+clocks, hold uncertainty 8 ps, with 5% OCV on cells and nets and 10% on the
+two macros. Every input is driven by a BUFx4 and every output loaded with
+10 fF.
+
+Floorplan
+---------
+
+The outline is an L in a square box of side S. The notch at top right is S/2
+wide and 0.4 S tall and holds the LSU address unit, so the L has 0.8 S2 of
+area. The cells are estimated at 10,000 um2 and the macros take 23,470 um2,
+so 53% starting utilization needs (10,000 + 23,470) / 0.53 = 63,150 um2 and
+S = sqrt(63,150 / 0.8), about 280 um. The bottom arm is then 280 x 168 um and
+the left arm 140 x 112 um. S is recomputed from the first synthesis and fixed
+at RTL freeze (runs/).
+
+Two banks cannot stack in the bottom arm (2 x 84 um is its whole height), and
+eight in one row need about 350 um. So the banks go in pairs that face a
+shared channel of about 19 um, each pair 85.5 um wide, with both pin edges
+toward the channel, where the slice logic sits.
+
+* Bottom arm, middle band (y 54 to 140): banks 0 to 5 in three pairs from
+  x = 20 to 277.
+* Bottom arm, upper strip (y 140 to 168): LSU port registers under the notch
+  edge, the coalescer under the left arm.
+* Bottom arm, lower strip (y 0 to 54): L1 interface on the bottom pins, the
+  return unit, the four regfiles in two facing pairs, the copy-write queues.
+* Left arm: banks 6 and 7 at the top left, the tracker below them near the
+  ``rel_`` pins, and the intake against the ``cp_`` pins.
+* The corridor at x = 0 to 20 carries the request, row and return-write buses
+  between the strips. Signals may cross the banks on M5 to M7, since the
+  macros block M1 to M4 only.
+
+Macros have a 1 um halo and sit on whole rows of 0.27 um.
+
+Pins
+~~~~
+
+The LSU edge carries about 2,290 pins on S/2, about 140 um, or 61 nm a pin.
+M5 (48 nm pitch) has 2,900 tracks there and M7 (64 nm) 2,190, so the pins
+alternate between the two layers and each uses under half its tracks. The
+copy issue edge carries about 590 pins on 0.4 S, 112 um, one every 190 nm on
+M4 and M6. The bottom edge carries the 576 ``l1_`` pins and ``clk_sm``; the
+left edge the release, AHB, clock, reset and test pins. The pin order of both
+notch edges is a hand-off file written by the flow.
+
+Power grid
+----------
+
+Signals use M1 to M7; M8 and M9 carry only VDD and VSS. Each rail has bumps on
+a 50 um grid over the whole L, the VSS grid offset by 25 um in x and y, and
+each bump is taken as a 20 um pad. The grid is M1 and M2 rails, M5 and M6
+straps over cells and macros (M5 crosses the macros' M4 supply pins), M7
+straps, and M8 and M9 straps under every bump. The sign-off feed points are
+the M9 strap points under each pad.
+
+The static drop limit is 3% of 0.7 V at 1.25 times each workload, so 2.4% at
+the workload itself.
+
+============ =============================================== ===============
+Workload     Activity                                        Estimate
+============ =============================================== ===============
+functional   LSU reading six banks every cycle, copies       76 mW of macros
+             landing at the full rate on the other two       (8 x 8 + 4 x 3)
+                                                             and about 50 mW
+                                                             of logic
+shift        every flop toggling on half its edges at        about 5 mW of
+             100 MHz, macros deselected at 0.2 mW each       flops and 2.4 mW
+                                                             of macros
+============ =============================================== ===============
+
+The functional workload is about 2 W/mm2 over the core and is expected to set
+the drop; the shift drop concentrates over the flop-dense intake and tracker.
+Both are judged by the sign-off command.
+
+Scan
+----
+
+About 20,000 flops go in 48 chains, 16 in each of three chain groups, so a
+chain holds about 417 flops and a shift takes 417 test clocks (4.2 us). Each
+chain is within 5% of the longest. The scan step swaps the flops for scan
+flops after the floorplan, gives whole clock-gate domains to groups by region
+after a first global placement (so that each group's tree is compact), inserts
+the group clock multiplexers, and stitches each group's chains in placement
+order. SDFHx1 has only QN, so the chains invert between flops. The clk_fab
+flops join a clk_sm chain of the same group behind a lockup latch; in shift
+both trees hang from the group's test clock, so the clk_fab tree is built to
+the insertion delay of its group's clk_sm tree. The chain-group map is a
+hand-off file.
