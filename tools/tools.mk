@@ -1,0 +1,20 @@
+# Tools of the flow and how each step calls them
+
+SYNTH := gatesyn
+PNR := laypnr
+VIEWER := openroad
+
+# synthesis: netlist, report folder; the sources follow
+synth_run = $(SYNTH) tools/synth.tcl $(1) $(2) $(LANES_PER_REQ) $(THREADS) $(RTL_FILES)
+
+# place and route, one Tcl script a call
+pnr_run = $(PNR) -exit $(1)
+
+# pictures come from the open viewer, as the placer draws none
+view_run = env QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit $(1)
+
+.PHONY: tool-versions
+tool-versions:
+	@$(SYNTH) --version
+	@$(PNR) -version
+	@$(VIEWER) -version
