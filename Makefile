@@ -1,0 +1,170 @@
+# acu: synthesis, floorplan and placement
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.EXPORT_ALL_VARIABLES:
+
+include flow/settings.mk
+include tools/tools.mk
+-include model/murphi/model.mk
+-include tb/bench.mk
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+SDC_FUNC := sdc/acu_func.sdc
+SDC_FILES := sdc/acu_func.sdc sdc/acu_shift.sdc sdc/acu_capture.sdc
+SDC_ALL := $(sort $(wildcard sdc/*.sdc))
+
+# LANES_PER_REQ = 4 builds beside the default, in its own folder
+ifeq ($(LANES_PER_REQ),8)
+FLOW_DIR ?= build/flow
+else
+FLOW_DIR ?= build/flow/lanes$(LANES_PER_REQ)
+endif
+STAMPS := $(FLOW_DIR)/stamps
+NETLIST := $(FLOW_DIR)/synth/acu.v
+FLOORPLAN_ODB := $(FLOW_DIR)/floorplan/acu.odb
+FLOORPLAN_DEF := $(FLOW_DIR)/floorplan/acu.def
+PLACED_ODB := $(FLOW_DIR)/place/acu.odb
+PLACED_DEF := $(FLOW_DIR)/place/acu.def
+PICTURE_PNG := $(FLOW_DIR)/place/acu.png
+PICTURE_RESOLUTION ?= 0.25
+TIMEOUT := timeout 3600
+
+.PHONY: all synth floorplan place picture ci-flow check-floorplan check-floorplan-faults check-sdc-faults check-layout-faults clean FORCE
+all: synth floorplan place picture
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN_ODB)
+place: $(PLACED_ODB)
+picture: $(PICTURE_PNG)
+
+# Content stamps. Each stage depends on a stamp that holds the hash of its
+# input files and the values of its settings, and the stamp is rewritten
+# only when that changes. A stage is then redone for new content, never for
+# a new date, and a setting of a later stage leaves the earlier ones alone.
+define stamp
+	@test -d $(PLATFORM_DIR) || { echo "no ASAP7 platform at $(PLATFORM_DIR): set FLOW_HOME"; exit 1; }
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(foreach name,$(1),$(name)=$($(name)))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_SETTINGS := PLATFORM_DIR THREADS LANES_PER_REQ SYNTH_EFFORT SYNTH_DONT_USE RTL_FILES
+FLOORPLAN_SETTINGS := PLATFORM_DIR CORE_UTILIZATION DIE_SIDE DIE_STEP CORE_MARGIN NOTCH_WIDTH NOTCH_HEIGHT \
+    MACRO_HALO MACRO_Y_GRID CORRIDOR_WIDTH BANK_ROW_Y BANK_CHANNEL REGFILE_X REGFILE_Y REGFILE_CHANNEL \
+    TAP_CELL TAP_DISTANCE SIGNAL_LAYERS BUMP_PITCH BUMP_PAD
+PLACE_SETTINGS := PLATFORM_DIR THREADS SIGNAL_LAYERS CORE_MARGIN TAP_CELL PLACE_DONT_USE SCAN_TIE_FANOUT \
+    PLACE_DENSITY PLACE_TIMING_DRIVEN
+
+$(STAMPS)/synth: $(RTL_FILES) $(SDC_ALL) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(SYNTH_SETTINGS))
+
+$(STAMPS)/floorplan: $(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/setup.tcl tools/tools.mk FORCE
+	$(call stamp,$(FLOORPLAN_SETTINGS))
+
+$(STAMPS)/place: $(FLOORPLAN_ODB) $(SDC_ALL) flow/place.tcl flow/scan_swap.tcl flow/reports.tcl flow/setup.tcl \
+    tools/tools.mk FORCE
+	$(call stamp,$(PLACE_SETTINGS))
+
+$(STAMPS)/picture: $(PLACED_DEF) flow/picture.tcl tools/tools.mk FORCE
+	$(call stamp,PICTURE_RESOLUTION)
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(@D)/reports
+	$(TIMEOUT) $(call synth_run,$@,$(@D)/reports) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/reports/cell_counts.txt
+
+$(FLOORPLAN_ODB) $(FLOORPLAN_DEF) &: $(STAMPS)/floorplan
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) $(TIMEOUT) $(call pnr_run,flow/floorplan.tcl) > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+	@grep '^floorplan:' $(@D)/floorplan.log
+
+$(PLACED_ODB) $(PLACED_DEF) &: $(STAMPS)/place
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) $(TIMEOUT) $(call pnr_run,flow/place.tcl) > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+	@cat $(@D)/reports/summary.txt
+
+$(PICTURE_PNG): $(STAMPS)/picture
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ $(TIMEOUT) $(call view_run,flow/picture.tcl) > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	@test -s $@
+
+# integration: synthesis through placement, then the checks that stop a landing
+ci-flow: $(PLACED_ODB)
+	@for sdc in $(SDC_FILES); do \
+	    log=$(FLOW_DIR)/place/check_$$(basename $$sdc .sdc).log; \
+	    SDC_FILE=$$sdc $(TIMEOUT) $(call pnr_run,flow/check_sdc.tcl) > $$log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL)' $$log || tail -5 $$log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+	@$(TIMEOUT) $(call pnr_run,flow/ci_checks.tcl) > $(FLOW_DIR)/place/ci_checks.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|[0-9]+ passed)' $(FLOW_DIR)/place/ci_checks.log || tail -5 $(FLOW_DIR)/place/ci_checks.log; \
+	tail -1 $(FLOW_DIR)/place/ci_checks.log | grep -qE '^[0-9]+ passed, 0 failed$$' && exit $$status; \
+	exit 1
+	@echo "placed DEF for the early sign-off: $(PLACED_DEF)"
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) CHECK_START_DEF=$(FLOORPLAN_DEF) CHECK_SETTINGS=flow/settings.mk \
+	$(TIMEOUT) $(call view_run,tests/check_floorplan.tcl) > $(FLOW_DIR)/place/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|[0-9]+ passed)' $(FLOW_DIR)/place/check_floorplan.log; \
+	tail -1 $(FLOW_DIR)/place/check_floorplan.log | grep -qE '^[0-9]+ passed, 0 failed$$' && exit $$status; \
+	exit 1
+
+# Each case breaks one target on a copy of the placed design or of the
+# settings. The check must fail on each, naming the item that the case breaks.
+FAULT_CASES := $(sort $(wildcard tests/cases/floorplan/*.sed tests/cases/floorplan/*.settings))
+check-floorplan-faults: $(PLACED_DEF)
+	@mkdir -p $(FLOW_DIR)/faults
+	@test -n "$(FAULT_CASES)" || { echo "FAIL no cases in tests/cases/floorplan"; exit 1; }
+	@for case in $(FAULT_CASES); do \
+	    name=$$(basename $$case); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    def=$(PLACED_DEF); settings=flow/settings.mk; \
+	    case $$case in \
+	        *.sed) def=$(FLOW_DIR)/faults/$$name.def; sed -f $$case $(PLACED_DEF) > $$def ;; \
+	        *.settings) settings=$$case ;; \
+	    esac; \
+	    CHECK_DEF=$$def CHECK_START_DEF=$(FLOORPLAN_DEF) CHECK_SETTINGS=$$settings \
+	    $(TIMEOUT) $(call view_run,tests/check_floorplan.tcl) > $(FLOW_DIR)/faults/$$name.log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL $$expect" $(FLOW_DIR)/faults/$$name.log; then \
+	        echo "PASS $$name: $$(grep -m1 "^FAIL $$expect" $(FLOW_DIR)/faults/$$name.log)"; \
+	    else \
+	        echo "FAIL $$name: the check did not fail on $$expect (exit $$status)"; exit 1; \
+	    fi; \
+	done
+
+# A constraint that matches nothing must stop the integration.
+SDC_CASES := $(sort $(wildcard tests/cases/sdc/*.sdc))
+check-sdc-faults: $(PLACED_ODB)
+	@test -n "$(SDC_CASES)" || { echo "FAIL no cases in tests/cases/sdc"; exit 1; }
+	@for sdc in $(SDC_CASES); do \
+	    log=$(FLOW_DIR)/faults/$$(basename $$sdc).log; mkdir -p $(FLOW_DIR)/faults; \
+	    SDC_FILE=$$sdc $(TIMEOUT) $(call pnr_run,flow/check_sdc.tcl) > $$log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q '^FAIL sdc' $$log; then \
+	        echo "PASS $$(basename $$sdc): $$(grep -m1 '^FAIL sdc' $$log | cut -c1-160)"; \
+	    else \
+	        echo "FAIL $$(basename $$sdc): the check passed a constraint that matches nothing"; exit 1; \
+	    fi; \
+	done
+
+# Illegal macros and open supplies must stop the integration too.
+LAYOUT_CASES := $(sort $(wildcard tests/cases/layout/*.tcl))
+check-layout-faults: $(PLACED_ODB)
+	@test -n "$(LAYOUT_CASES)" || { echo "FAIL no cases in tests/cases/layout"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/faults
+	@for case in $(LAYOUT_CASES); do \
+	    name=$$(basename $$case); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    log=$(FLOW_DIR)/faults/$$name.log; \
+	    CHECK_FAULT=$$case $(TIMEOUT) $(call pnr_run,flow/ci_checks.tcl) > $$log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL $$expect" $$log; then \
+	        echo "PASS $$name: $$(grep -m1 "^FAIL $$expect" $$log | cut -c1-160)"; \
+	    else \
+	        echo "FAIL $$name: the check did not fail on $$expect (exit $$status)"; exit 1; \
+	    fi; \
+	done
+
+clean:
+	rm -rf $(FLOW_DIR)
+
+FORCE:
