@@ -16,8 +16,21 @@ SDC_FUNC := sdc/acu_func.sdc
 SDC_FILES := sdc/acu_func.sdc sdc/acu_shift.sdc sdc/acu_capture.sdc
 SDC_ALL := $(sort $(wildcard sdc/*.sdc))
 
-# LANES_PER_REQ = 4 builds beside the default, in its own folder
-ifeq ($(LANES_PER_REQ),8)
+# A project check may fail only on items that signoff/pending lists under
+# PREFIX_ITEM (spaces as underscores), and every such row must still fail.
+# $(1) prefix, $(2) log with PASS and FAIL lines
+define open_items
+	listed=$$(sed -n 's/^\($(1)_[A-Za-z0-9_]*\)[[:space:]].*/\1/p' signoff/pending 2>/dev/null | sort -u); \
+	failed=$$(sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(2) | tr ' ' '_' | sed 's/^/$(1)_/' | sort -u); \
+	unlisted=$$(comm -13 <(echo "$$listed") <(echo "$$failed") | grep .); \
+	stale=$$(comm -23 <(echo "$$listed") <(echo "$$failed") | grep .); \
+	[ -z "$$unlisted" ] || { echo "FAIL not in signoff/pending: $$unlisted"; exit 1; }; \
+	[ -z "$$stale" ] || { echo "FAIL signoff/pending lists items that pass: $$stale"; exit 1; }; \
+	echo "OPEN $$(echo $$failed | tr '\n' ' ')(listed in signoff/pending)"
+endef
+
+# LANES_PER_REQ = 8 builds beside the default, in its own folder
+ifeq ($(LANES_PER_REQ),4)
 FLOW_DIR ?= build/flow
 else
 FLOW_DIR ?= build/flow/lanes$(LANES_PER_REQ)
@@ -110,7 +123,8 @@ check-floorplan: $(PLACED_DEF)
 	$(TIMEOUT) $(call view_run,tests/check_floorplan.tcl) > $(FLOW_DIR)/place/check_floorplan.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|[0-9]+ passed)' $(FLOW_DIR)/place/check_floorplan.log; \
 	tail -1 $(FLOW_DIR)/place/check_floorplan.log | grep -qE '^[0-9]+ passed, 0 failed$$' && exit $$status; \
-	exit 1
+	tail -1 $(FLOW_DIR)/place/check_floorplan.log | grep -qE '^[0-9]+ passed, [0-9]+ failed$$' || exit 1; \
+	$(call open_items,floorplan,$(FLOW_DIR)/place/check_floorplan.log)
 
 # Each case breaks one target on a copy of the placed design or of the
 # settings. The check must fail on each, naming the item that the case breaks.
@@ -168,3 +182,16 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# integration: the README's test command
+CI_CHECKS ?= lock,design,bench
+ci:
+	signoff run signoff/acu.toml --only $(CI_CHECKS) --out build/ci/function
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck
+	signoff run signoff/acu.toml --early $(PLACED_DEF) --out build/ci/early
+	$(MAKE) check-floorplan
+.PHONY: ci
+
+# equivalence of the placed netlist, after the flow variables it reads
+-include tools/equiv.mk

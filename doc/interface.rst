@@ -322,13 +322,13 @@ Resets
 ------
 
 Each reset asserts its domain's reset at once, asynchronously, and releases it
-on the third rising edge of the domain's clock after the reset input rises.
+at the second rising edge of the domain's clock after the reset input rises.
 Every ready output of a domain (``cp_ready``, ``lsu_ready``,
 ``l1_ret_ready``; ``ahb_hreadyout``) is low in every cycle in which that
 domain is in reset, so no port accepts a transfer then, and ``l1_req_valid``,
-``lsu_rvalid`` and ``rel_valid`` are low. Ready outputs are high from the
-first cycle after the domain's reset is released, so a transfer offered then is
-accepted at the fourth rising edge after the reset input rises.
+``lsu_rvalid`` and ``rel_valid`` are low. The ready registers rise at the third
+edge, so a transfer offered from then on is accepted at the fourth rising edge
+after the reset input rises.
 
 A reset of the clk_sm domain alone:
 
@@ -336,7 +336,8 @@ A reset of the clk_sm domain alone:
   request and queued copy write, and clears every group and pending wait
   (no release is given for them),
 * leaves the bank contents as they are, apart from copy writes in progress,
-* drops LSU reads in flight,
+* drops LSU reads in flight; an LSU write accepted before the reset is still
+  performed,
 * sets the counts to 0,
 * sets the clk_sm copies of CTRL and REQ_LIMIT to their reset values, and
   reloads them from the AHB registers within 16 cycles after it ends, provided

@@ -140,7 +140,7 @@ tclk0..tclk2    10 ns      left                         shift, rising at 0,
 =============== ========== ============================ ==========================
 
 Each reset synchronizer asserts its domain's reset asynchronously through the
-kit's asynchronous-reset flop and releases it on the third clock edge. It is
+kit's asynchronous-reset flop and releases it on the second clock edge after the reset input rises. It is
 left out of scan and bypassed in test mode, so the tester drives the reset
 directly. Every other flop has a synchronous reset or none, because no ASAP7
 scan flop has an asynchronous one. The domain's reset also opens every clock

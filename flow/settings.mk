@@ -5,7 +5,7 @@ THREADS = 8
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 # synthesis
-LANES_PER_REQ ?= 8
+LANES_PER_REQ ?= 4
 SYNTH_EFFORT = medium
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 

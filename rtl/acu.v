@@ -4,7 +4,7 @@
 // unit and written into the eight banks, which the LSU shares with priority.
 // The tracker counts each warp's commit groups and releases waits in order.
 module acu #(
-    parameter LANES_PER_REQ = 8
+    parameter LANES_PER_REQ = 4
 ) (
     // clocks and resets
     input  wire                               clk_sm,
