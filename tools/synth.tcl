@@ -44,7 +44,10 @@ foreach cell [get_cells -hierarchical *] {
 }
 set_dont_touch $clock_gates
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The stages beside the netlist guide the equivalence check.
+set stages [file join [file dirname $netlist] stages]
+file delete -force $stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $stages
 
 report_results > $reports/results.rpt
 report_cell_usage > $reports/cell_usage.rpt

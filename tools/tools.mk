@@ -18,3 +18,4 @@ tool-versions:
 	@$(SYNTH) --version
 	@$(PNR) -version
 	@$(VIEWER) -version
+	@eqcheck --version
