@@ -84,24 +84,45 @@ module acu #(
     // resets
     wire rst_sm;
     wire rst_fab;
+    wire rst_sm_port;
+    wire rst_fab_port;
 
     acu_reset_sync u_sm_reset (
         .clk       (clk_sm),
         .rst_n     (sm_rst_n),
         .test_mode (test_mode),
-        .rst       (rst_sm)
+        .rst       (rst_sm),
+        .rst_port  (rst_sm_port)
     );
 
     acu_reset_sync u_fab_reset (
         .clk       (clk_fab),
         .rst_n     (fab_rst_n),
         .test_mode (test_mode),
-        .rst       (rst_fab)
+        .rst       (rst_fab),
+        .rst_port  (rst_fab_port)
     );
+
+    // Ready and valid ports are low in every cycle of their domain's reset,
+    // from the moment it asserts, before the units' registers are cleared.
+    wire        unit_cp_ready;
+    wire [7:0]  unit_lsu_ready;
+    wire [7:0]  unit_lsu_rvalid;
+    wire        unit_l1_req_valid;
+    wire        unit_l1_ret_ready;
+    wire [47:0] unit_rel_valid;
+    wire        unit_hreadyout;
+
+    assign cp_ready      = unit_cp_ready & ~rst_sm_port;
+    assign lsu_ready     = unit_lsu_ready & {8{~rst_sm_port}};
+    assign lsu_rvalid    = unit_lsu_rvalid & {8{~rst_sm_port}};
+    assign l1_req_valid  = unit_l1_req_valid & ~rst_sm_port;
+    assign l1_ret_ready  = unit_l1_ret_ready & ~rst_sm_port;
+    assign rel_valid     = unit_rel_valid & {48{~rst_sm_port}};
+    assign ahb_hreadyout = unit_hreadyout & ~rst_fab_port;
 
     // settings in clk_sm and event counts
     wire             set_copy_en;
-    wire             set_count_en;
     wire [8:0]       set_req_limit;
     wire             ev_copy;
     wire             ev_request;
@@ -196,7 +217,7 @@ module acu #(
         .cp_saddr        (cp_saddr),
         .cp_size         (cp_size),
         .cp_srcsize      (cp_srcsize),
-        .cp_ready        (cp_ready),
+        .cp_ready        (unit_cp_ready),
         .ib_full         (ib_full),
         .ib_first        (ib_first),
         .ib_warp         (ib_warp),
@@ -237,7 +258,7 @@ module acu #(
         .ib_size         (ib_size),
         .ib_srcsize      (ib_srcsize),
         .ib_release      (ib_release),
-        .l1_req_valid    (l1_req_valid),
+        .l1_req_valid    (unit_l1_req_valid),
         .l1_req_ready    (l1_req_ready),
         .l1_req_line     (l1_req_line),
         .l1_req_tag      (l1_req_tag),
@@ -280,7 +301,7 @@ module acu #(
         .rst             (rst_sm),
         .scan_en         (scan_en),
         .l1_ret_valid    (l1_ret_valid),
-        .l1_ret_ready    (l1_ret_ready),
+        .l1_ret_ready    (unit_l1_ret_ready),
         .l1_ret_tag      (l1_ret_tag),
         .l1_ret_half     (l1_ret_half),
         .l1_ret_data     (l1_ret_data),
@@ -317,8 +338,8 @@ module acu #(
         .lsu_half        (lsu_half),
         .lsu_wdata       (lsu_wdata),
         .lsu_wmask       (lsu_wmask),
-        .lsu_ready       (lsu_ready),
-        .lsu_rvalid      (lsu_rvalid),
+        .lsu_ready       (unit_lsu_ready),
+        .lsu_rvalid      (unit_lsu_rvalid),
         .lsu_rdata       (lsu_rdata),
         .lp_valid        (lp_valid),
         .lp_write        (lp_write),
@@ -391,10 +412,12 @@ module acu #(
         .retire_valid    (trk_retire_valid),
         .retire_warp     (trk_retire_warp),
         .retire_group    (trk_retire_group),
-        .rel_valid       (rel_valid)
+        .rel_valid       (unit_rel_valid)
     );
 
-    acu_ahb u_ahb (
+    acu_ahb #(
+        .TAGS (TAGS)
+    ) u_ahb (
         .clk_fab         (clk_fab),
         .rst_fab         (rst_fab),
         .clk_sm          (clk_sm),
@@ -407,17 +430,17 @@ module acu #(
         .hsize           (ahb_hsize),
         .hwdata          (ahb_hwdata),
         .hready          (ahb_hready),
-        .hreadyout       (ahb_hreadyout),
+        .hreadyout       (unit_hreadyout),
         .hrdata          (ahb_hrdata),
         .hresp           (ahb_hresp),
         .set_copy_en     (set_copy_en),
-        .set_count_en    (set_count_en),
         .set_req_limit   (set_req_limit),
+        .set_count_en    (),
         .ev_copy         (ev_copy),
         .ev_request      (ev_request),
         .ev_beat         (ev_beat),
         .ev_retire       (trk_retire_valid),
-        .ev_release      (rel_valid),
+        .ev_release      (unit_rel_valid),
         .inflight        (inflight)
     );
 

@@ -57,8 +57,11 @@ set_output_delay {*}$fab -min 0 $ahb_outputs
 set_input_delay {*}$sm 0 [get_ports sm_rst_n]
 set_input_delay {*}$fab 0 [get_ports fab_rst_n]
 # Both resets are asynchronous: they clear the synchronizer flops at once and
-# are released through them. Their wires get one clk_sm period.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {sm_rst_n fab_rst_n}]
+# are released through them. Each wire gets one period of its own domain's
+# clock, which also bounds the assertion through to that domain's ports.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports sm_rst_n]
+# Same for the fabric reset, with the clk_fab period.
+set_max_delay -ignore_clock_latency 2000 -from [get_ports fab_rst_n]
 # No hold check on the asynchronous reset wires; the bound above stays.
 set_false_path -hold -from [get_ports {sm_rst_n fab_rst_n}]
 
