@@ -18,7 +18,7 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT, \
     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) \
     $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: eqcheck eqcheck-faults equiv-inputs
+.PHONY: equiv equiv-faults equiv-inputs
 
 # Reference, placed netlist and job. The RTL is first compared with the
 # synthesis stamp, so that an edit made after the flow ran is not reported
@@ -42,7 +42,7 @@ equiv-inputs: $(PLACED_ODB)
 equiv_verdict = python3 tools/equiv.py verdict --boxes $(EQUIV_MACROS) $(addprefix --constant ,$(EQUIV_CONSTANTS))
 
 # Only exit 0 passes. Exit 2 (no answer within the budget) fails like a difference.
-eqcheck: equiv-inputs
+equiv: equiv-inputs
 	@(cd $(EQUIV_PROOF) && $(EQUIV_TIMEOUT) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1); status=$$?; \
 	grep -h 'Verdict:' $(EQUIV_PROOF)/eqcheck.out | cut -c1-300; \
 	$(equiv_verdict) --name eqcheck --report $(EQUIV_PROOF)/report.json --status $$status
@@ -50,7 +50,7 @@ eqcheck: equiv-inputs
 # Each case damages a copy of the placed netlist, and the proof must find a
 # difference (exit 1). A case that changes nothing fails too.
 EQUIV_CASES := $(sort $(wildcard tests/cases/equiv/*.sed))
-eqcheck-faults: equiv-inputs
+equiv-faults: equiv-inputs
 	@test -n "$(EQUIV_CASES)" || { echo "FAIL no cases in tests/cases/equiv"; exit 1; }
 	@for case in $(EQUIV_CASES); do \
 	    name=$$(basename $$case .sed); folder=$(EQUIV_DIR)/faults/$$name; \

@@ -19,3 +19,8 @@ tool-versions:
 	@$(PNR) -version
 	@$(VIEWER) -version
 	@eqcheck --version
+	@poppy --version
+	@verilator --version
+
+# four-state simulation: $(1) file list, $(2) top
+four_state_run = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps
