@@ -18,28 +18,93 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_sm", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_fab", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "tclk0", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "tclk1", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "tclk2", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_sm",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "tclk0",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tclk1",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tclk2",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "sm_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "sm_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "acu_tb",
-    "files": ["model/acu_ref.sv", "tb/acu_tb.sv"],
-    "inc": ["tb", "model"],
+    "files": [
+      "model/acu_ref.sv",
+      "tb/acu_tb.sv"
+    ],
+    "inc": [
+      "tb",
+      "model"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=shift_power"]
+    "plusargs": [
+      "+test=workload",
+      "+test=shift_power",
+      "+test=reset_sm",
+      "+test=reset_fab",
+      "+test=dr_groups",
+      "+test=dr_drain",
+      "+test=dr_progress",
+      "+test=lanes",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "defines": [
+      "ACU_LANES_PER_REQ=4"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/acu_ref.sv",
-  "macros": ["fakeram7_256x256", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["sdc/acu_func.sdc"]},
-  "goal": {"figure": "bench_copy_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "sdc/acu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_copy_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,295 @@
+ACU verification
+================
+
+The ACU is checked at its ports by one self-checking testbench, ``acu_tb``
+(``tb/acu_tb.sv`` with the sequences in ``tb/acu_tests.sv``), against a
+transaction-level reference model, ``acu_ref_pkg`` in ``model/acu_ref.sv``.
+Both were written from the interface specification (doc/interface.rst) and the
+top's port list, without the units' RTL. The bench drives every port the way
+the SM, the L1, the LSU and the fabric would, and the model says what each
+output may do. The bench instantiates the design once as ``dut``, sets no
+parameter, never looks inside it, and writes no file.
+
+Running
+-------
+
+========================= =======================================================
+Command                   What it does
+========================= =======================================================
+``make bench``            builds with Verilator in ``build/bench/default`` and
+                          runs every line of ``tb/runs.txt``; fails when a run
+                          fails or the runs take more than 40 s together
+``make bench-four-state``      the same runs in the four-state simulator; its command
+                          comes from ``four_state_run`` in ``tools/tools.mk``
+``make bench-lanes4``     builds with ``LANES_PER_REQ`` = 4 (``-G`` on the bench
+``make bench-lanes8``     top, passed on to the design) and runs
+                          ``tb/runs-lanes.txt``
+========================= =======================================================
+
+The bench cannot read the design's ``LANES_PER_REQ``, and its tag width and
+request counts depend on it. The build passes the design's default to the
+bench as the macro ``ACU_LANES_PER_REQ``: ``tb/bench.mk`` reads it from
+``rtl/acu.v``, and design.json's bench ``defines`` must carry the same value.
+The bench's own default is 4.
+
+A run passes when the simulator exits with 0, no line reports a failure, and
+the last line the bench prints is ``BENCH PASS``. Each failed check prints
+``BENCH FAIL:`` with the cycle and calls ``$error``. A watchdog ends a run that
+hangs. Logs are in ``build/bench/logs*``. Every run adds ``+period_ns`` (the
+clk_sm period; clk_fab runs at twice that).
+
+Two plusargs help when a run fails: ``+debug`` prints every transfer at the
+ports, and ``+watch=ADDR`` (hexadecimal shared address) prints every copy lane
+and LSU access that touches that byte.
+
+How the bench works
+-------------------
+
+Inputs change half a cycle after the rising edge, and the bench samples every
+port 0.1 cycle before the next one, so a transfer is seen exactly at the edge
+that takes it. The ready outputs are sampled a second time just after the edge,
+and a ready that changes between the two samples has followed an input in the
+same cycle. clk_fab is offset from clk_sm by 0.37 ns so that the two never share
+an edge.
+
+================ ==============================================================
+Agent            Behaviour
+================ ==============================================================
+copy issue       a queue of copies (four beats), commits, waits and ``cp_op`` 3;
+                 optional gaps before and between beats, and random values on
+                 the idle fields
+LSU              one queue a bank slot, fed by the test or by a generator of
+                 reads or mixed reads and writes; on a release it reads rows of
+                 the released copies in the release cycle itself
+L1               takes every request, returns each requested half once after a
+                 fixed or random latency, in order or not, with data from a hash
+                 of the global byte address; it can hold chosen lines, hold
+                 ``l1_req_ready`` low, and add beats for unallocated tags,
+                 halves not asked for and repeated halves
+AHB master       one transfer at a time or back to back, with a default slave
+                 that keeps ``ahb_hready`` high when the ACU owns no data phase;
+                 it drops the next address phase after an ERROR's first cycle
+================ ==============================================================
+
+The reference model
+-------------------
+
+The model keeps the state the specification defines and nothing of the RTL's
+structure: the copies received, the lanes of each and the bytes they will
+write, every warp's groups numbered from the last reset, the waits and what
+each one covers, the requests at the L1, the registers of both domains, and the
+counts.
+
+Each shared byte holds a set of settled values and the copy writes that may
+still land on it. An LSU write settles a byte at once. A copy lane adds its
+bytes as pending from the cycle its beat is accepted. When a release covers a
+copy, its bytes settle to the copy's value, or to one of several when lanes or
+copies without a wait between them overlap. The LSU's value stays allowed only
+when the LSU wrote the byte after the copy was accepted. A read returns a byte's
+settled values or any pending one, and a read accepted in the release cycle or
+later must see the released copies. A byte never written since the start may
+read as anything, and in four states as unknown.
+
+A wait covers the groups that were committed when it was accepted, less its
+``N`` newest. A release must not come before every lane of those groups with
+source data has had its beat accepted, which is how the bench sees that groups
+complete in order. It must come within 4 cycles when the covered groups were
+known to be complete at the wait (earlier releases, empty groups, copies with
+no valid lane). With no LSU access to the banks concerned and no other copy
+traffic, it must come within 12 cycles after the last beat of those groups.
+
+The clk_sm copy of each setting is modelled as the value it surely has and the
+newer values it may already have taken, for 16 cycles after an AHB write or
+the end of a reset. A count is a range (certain events and possible events),
+and a read must fall within the range over the last 80 clk_sm cycles (32
+clk_fab cycles of snapshot and the crossing), or over the time before the
+reset for a read during a clk_sm reset.
+
+Checks in every run
+-------------------
+
+* Resets: in every cycle of a domain's reset, its ready outputs are low, and
+  ``l1_req_valid``, ``lsu_rvalid`` and ``rel_valid`` are low. In the first
+  cycle after it, ``cp_ready``, ``lsu_ready``, ``l1_ret_ready`` or
+  ``ahb_hreadyout`` are high. Nothing is judged before a reset has acted.
+* No control output is unknown once its domain's reset has acted (four-state
+  runs).
+* ``cp_ready``, ``lsu_ready`` and ``l1_ret_ready`` change only at clock edges.
+* ``cp_ready`` is high between the beats of a copy, low while ``COPY_EN`` is 0,
+  and low from the cycle after a commit that must be held until the warp's
+  oldest group has its data back.
+* Every LSU read returns in the fifth cycle with the allowed data. There is no
+  ``lsu_rvalid`` without a read. ``lsu_ready`` is low in the cycle after each
+  write, and low otherwise only while a copy write may have waited 32 cycles
+  at that bank.
+* An L1 request holds its fields until accepted, uses a tag in range that is
+  not in flight, stays below ``REQ_LIMIT`` (any value the clk_sm domain may
+  hold), asks only for halves that hold a lane of a copy received, and is never
+  sent for lanes that all have source size 0.
+* Junk beats leave the banks and the groups alone, which the data checks see.
+* Releases as described above, and one release for each wait.
+* Every transfer to a mapped register gets a zero-wait OKAY, and every other
+  one the two-cycle ERROR with no effect. Registers read as written; counts and
+  ``STATUS`` within the model's ranges.
+* In the coalesced streams of ``workload`` and ``dr_progress``, each line goes
+  out in as few requests as ``LANES_PER_REQ`` allows. The specification makes
+  this a condition of throughput, and without it the beat figure would count
+  beats that carry no more data.
+* Every wait is released in the end: each test drains its warps with a commit
+  and a wait 0, and most read the rows they used back through the LSU.
+
+Runs
+----
+
+================== ============================================================ ==========================
+Run                Stimulus                                                     Covers
+================== ============================================================ ==========================
+``workload``       LSU reads on banks 0 to 5 every cycle; 16-byte coalesced     throughput, DR-6
+                   copies of 32 lanes (four 128-byte lines) from 16 warps to
+                   banks 6 and 7, a commit every two copies, a wait 1 every
+                   other group; L1 latency 24, one beat a cycle; 1,000-cycle
+                   window after 300 cycles; drain and readback of banks 6 and 7
+``shift_power``    rows written in every bank; clocks stopped low,              test mode, resets after
+                   ``test_mode``, ``scan_en``, ``tclk0..2`` at 10 ns rising     test mode
+                   at 0, 3.333 and 6.667 ns, 0, 0, 1, 1 on each chain input for
+                   1,000 periods; both resets; readback and one copy
+``reset_sm``       random traffic with ``REQ_LIMIT`` 6 and ``COUNT_EN`` 0;      DR-4, R2-6, (e), count
+                   ``sm_rst_n`` low for 24 cycles with requests, beats, LSU     read in reset, stale beat
+                   reads and waits in flight; ``COPIES`` and ``STATUS`` read
+                   during it; a wait, an LSU read and a beat of a pre-reset
+                   tag in the first cycle after; traffic again, CTRL back to 3
+``reset_fab``      random traffic; ``fab_rst_n`` low during a count read's      R2-4, R2-6, (c), (e)
+                   data phase with a write queued behind it; a second reset
+                   with a write presented during it and a read behind; copies
+                   go on throughout
+``dr_groups``      waits with nothing outstanding, empty groups, copies with    DR-1, DR-3, R2-1, R2-5,
+                   no valid lane; wait 1 after a slow group 0 and a fast group  (a), (d)
+                   1; a fifth-group commit held with other warps queued
+                   behind it, and a second one that shows the first took
+                   effect; copy, commit, wait 0 back to back with the other
+                   buffer busy and ``l1_req_ready`` low for 20 cycles; a second
+                   wait replacing the first; waits 3, 2 and 0 over groups of
+                   different speed
+``dr_drain``       eight warps, one 16-byte lane each to its own bank, beats    DR-2, R2-2
+                   back to back while the LSU reads every bank every cycle;
+                   the LSU stops 12 cycles later and each release must come
+                   within 12 cycles; a beat writing banks 0 and 1 with the LSU
+                   on bank 1 for 26 cycles
+``dr_progress``    LSU writing bank 3 as often as ``lsu_ready`` allows,         DR-5, R2-3, MC-1, MC-2,
+                   alternating between the copy rows (mask 0x0f0f) and other    MC-3, (b)
+                   rows, under 4-byte and 8-byte partial copies; one lane to
+                   bank 2 under LSU writes, commit, commit, wait 1; the LSU
+                   writing the low half of a row whose high half a 4-byte copy
+                   writes; an LSU write to the other half of a row 0 to 3
+                   cycles after a copy's beat; 8-byte coalesced copies as a
+                   stream, then 24 more held in the L1 (as many as the tags
+                   take) and returned one beat a cycle
+``lanes``          source sizes 0 to 16 over every size and size code 3;        lane rules, (d), junk
+                   lines whose lanes all have source size 0; overlapping lanes  beats, ``REQ_LIMIT``
+                   and copies, then a later copy after a release; 32 lines
+                   with address bit 47 set; nine lanes in one line; 30% junk
+                   beats; ``REQ_LIMIT`` written as 3 with more requests in
+                   flight and the L1 holding them, then 0 and 400
+``registers``      reset values, RW masks, writes to read-only registers,       AHB-Lite slave, enables
+                   every other ``hsize``, unaligned and unmapped addresses,
+                   IDLE, BUSY and a SEQ burst; ``COPY_EN`` 0 holding a wait
+                   off; ``COUNT_EN`` 0 freezing the counts; ``REQ_LIMIT`` 0
+                   and 511
+``random``         10 random warps; copies of every size, random masks and      DR-2, every release
+(seeds 1, 2)       source sizes, coalesced, scattered, one-line and shared      bound, all of the above
+                   global addresses and overlapping shared rows; commits,       at random
+                   waits 0 to 3, ``cp_op`` 3; L1 latency 1 to 60 out of order,
+                   3% junk beats, ``l1_req_ready`` 75%; LSU reads and writes
+                   on all banks; ``REQ_LIMIT`` changed mid-run; count reads;
+                   drain and readback of the whole shared memory
+================== ============================================================ ==========================
+
+``make bench-lanes4`` and ``make bench-lanes8`` run ``workload`` and
+``random`` (seed 3) at each width for DR-6, whichever is the default.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+====================================================== =========================================
+Case from the specification                            Run
+====================================================== =========================================
+LSU and copy write on one bank in one cycle            ``workload``, ``dr_drain``, ``random``
+LSU write and partial copy write on one row            ``dr_progress``
+LSU and copy on the same bytes before the release      ``dr_progress``, ``random``
+LSU write, then an access on the next cycle            every run with LSU writes
+copy write waiting 32 cycles                           ``dr_progress``
+two lanes or two copies on the same bytes              ``lanes``, ``random``
+two copies with a released wait between them         ` `lanes``
+commit with no copies, wait with nothing outstanding   ``dr_groups``
+wait while its copy is still in a warp buffer          ``dr_groups`` (DR-1)
+commit that would open a fifth group                   ``dr_groups``
+copy with no valid lane                                ``dr_groups``, ``lanes``
+lane or request with source size 0                     ``lanes``, ``random``
+beat for a tag with nothing outstanding                ``lanes``, ``reset_sm``, ``random``
+``REQ_LIMIT`` written below the number in flight       ``lanes``
+count read while clk_sm is in reset                    ``reset_sm``
+AHB address phase during the clk_fab reset             ``reset_fab``
+reset of one domain alone                              ``reset_sm``, ``reset_fab``
+``scan_en`` or ``test_mode`` change                    ``shift_power`` (stimulus obeys the rule)
+====================================================== =========================================
+
+Figures
+-------
+
+====================================== =========== ===================================
+Figure                                 Run         Meaning
+====================================== =========== ===================================
+``copy_beats_per_kcycle``              workload    L1 beats accepted in the window
+``window_start_ns``, ``window_end_ns`` workload    the window, for power
+``shift_start_ns``, ``shift_end_ns``   shift_power the shift window, for power
+``copy8_beats_per_kcycle``             dr_progress 8-byte copy stream, for the record
+``copy8_burst_beats_per_kcycle``       dr_progress held 8-byte beats taken; must be
+                                                   950 or more
+``cycles``                             every run   clk_sm cycles of the run
+====================================== =========== ===================================
+
+The workload's activity is the functional power case and ``shift_power`` the
+shift case. The AHB is idle during the workload window.
+
+Choices where the specification is open
+----------------------------------------
+
+* Commits after a wait: the model takes the groups covered by a wait as those
+  committed when it was accepted, which holds whether later commits are
+  counted or not. Release bounds use the later of the two readings.
+* A copy's bytes may land from the cycle its lane is accepted, including while
+  an LSU read accepted just before is still in its five-cycle pipeline.
+* An LSU write and a copy on the same byte leave either value only when the LSU
+  wrote after the copy's lane was accepted. An LSU write before that is simply
+  overwritten by the copy.
+* A clk_sm reset may or may not land a copy write in progress, and also an LSU
+  write accepted in the 4 cycles before it. It leaves every other byte alone.
+* The 40-cycle progress figure counts one copy write for each row that a beat
+  writes.
+* ``BEATS`` counts dropped beats, as the register table says; "changes no count"
+  is read as the group counts.
+* After a clk_fab reset the clk_sm domain has 16 cycles from the end of the
+  reset to take the reset values of the settings.
+* A transfer in its data phase when the clk_fab reset asserts ends after the
+  reset with a response and data that are not checked.
+* An ERROR transfer changes no register.
+
+What is not checked
+-------------------
+
+* Bank writes are internal, so the 4-cycle rule after the last bank write is
+  checked only where the port view allows it: the 12-cycle rule when the banks
+  are quiet, the bounds of ``dr_drain`` and ``dr_progress``, and the data seen
+  in the release cycle.
+* Which lanes a request carries, and the order of requests and tags. The bench
+  checks lines, sectors and tags, and that every lane lands.
+* ``cp_ready`` high when the buffers are free, except after a reset, inside a
+  copy and after ``COPY_EN`` is set in an idle unit.
+* The number of cycles ``lsu_ready`` is reserved for a copy write, beyond the
+  progress bound.
+* ``REQUESTS`` and ``WRITES`` are checked as ranges, ``STATUS`` in-flight only
+  as 0 when idle, and no count is run to its wrap.
+* Scan chains and capture mode: ``scan_out`` is 0 in the RTL, and the chains
+  are checked by the shift simulation after stitching.
+* The clocks keep one phase relation; other phases of clk_fab against clk_sm are
+  not tried.
