@@ -188,7 +188,7 @@ CI_CHECKS ?= lock,design,bench
 ci:
 	signoff run signoff/acu.toml --only $(CI_CHECKS) --out build/ci/function
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck
+	$(MAKE) equiv
 	signoff run signoff/acu.toml --early $(PLACED_DEF) --out build/ci/early
 	$(MAKE) check-floorplan
 .PHONY: ci
