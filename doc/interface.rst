@@ -353,7 +353,9 @@ bus presents while the clk_fab domain is in reset is recorded; ``hreadyout``
 stays low until the reset ends and the transfer is then performed.
 
 A read of a count while the clk_sm domain is in reset returns the last
-snapshot, with no wait state, and ``STATUS`` bit 16 is 1.
+snapshot, with no wait state, and ``STATUS`` bit 16 is 1. Bit 16 follows the
+clk_sm domain's reset within three clk_fab cycles. After a clk_fab reset it
+reads 0 until it has caught up.
 
 Modes
 -----
@@ -367,6 +369,9 @@ capture      1         0       tclk0 for every flop
 ============ ========= ======= =================================================
 
 The SRAMs are deselected whenever ``test_mode`` is 1 and keep their contents.
+While ``test_mode`` is 1 each reset input acts on its domain directly, without
+the synchronizer, so the ready and valid outputs of a domain are low exactly
+while its reset input is low.
 The chip's test controller stops all three test clocks low while ``scan_en``
 changes, and changes ``test_mode`` only with every clock stopped. After test
 mode, both resets must be applied before functional use.
