@@ -261,42 +261,52 @@ module acu_ahb #(
     reg        request_q;
     reg        beat_q;
     reg [7:0]  retire_q;
-    reg [47:0] release_q;
+    reg [23:0] release_part;
     reg [3:0]  retire_sum;
     reg [5:0]  release_sum;
 
+    // The 48 releases are counted in two steps: six sums of eight, then
+    // their total, a cycle apart.
     integer n;
-    reg [3:0] retire_add;
-    reg [5:0] release_add;
+    integer k;
+    reg [3:0]  retire_add;
+    reg [23:0] release_part_add;
+    reg [5:0]  release_add;
 
     always @(*) begin
         retire_add = 4'd0;
         for (n = 0; n < 8; n = n + 1) begin
             retire_add = retire_add + {3'd0, retire_q[n]};
         end
+        for (k = 0; k < 6; k = k + 1) begin
+            release_part_add[k*4 +: 4] = 4'd0;
+            for (n = 0; n < 8; n = n + 1) begin
+                release_part_add[k*4 +: 4] = release_part_add[k*4 +: 4] + {3'd0, ev_release[k*8 + n]};
+            end
+        end
         release_add = 6'd0;
-        for (n = 0; n < 48; n = n + 1) begin
-            release_add = release_add + {5'd0, release_q[n]};
+        for (k = 0; k < 6; k = k + 1) begin
+            release_add = release_add + {2'd0, release_part[k*4 +: 4]};
         end
     end
 
     always @(posedge clk_sm) begin
         if (rst_sm) begin
-            copy_q      <= 1'b0;
-            request_q   <= 1'b0;
-            beat_q      <= 1'b0;
-            retire_q    <= 8'd0;
-            release_q   <= 48'd0;
-            retire_sum  <= 4'd0;
-            release_sum <= 6'd0;
+            copy_q       <= 1'b0;
+            request_q    <= 1'b0;
+            beat_q       <= 1'b0;
+            retire_q     <= 8'd0;
+            release_part <= 24'd0;
+            retire_sum   <= 4'd0;
+            release_sum  <= 6'd0;
         end else begin
-            copy_q      <= ev_copy;
-            request_q   <= ev_request;
-            beat_q      <= ev_beat;
-            retire_q    <= ev_retire;
-            release_q   <= ev_release;
-            retire_sum  <= retire_add;
-            release_sum <= release_add;
+            copy_q       <= ev_copy;
+            request_q    <= ev_request;
+            beat_q       <= ev_beat;
+            retire_q     <= ev_retire;
+            release_part <= release_part_add;
+            retire_sum   <= retire_add;
+            release_sum  <= release_add;
         end
     end
 
@@ -304,24 +314,78 @@ module acu_ahb #(
     reg [31:0] copies;
     reg [31:0] requests;
     reg [31:0] beats;
-    reg [31:0] writes;
-    reg [31:0] releases;
 
     always @(posedge clk_sm) begin
         if (rst_sm) begin
             copies   <= 32'd0;
             requests <= 32'd0;
             beats    <= 32'd0;
-            writes   <= 32'd0;
-            releases <= 32'd0;
         end else if (set_count_en) begin
             copies   <= copies + {31'd0, copy_q};
             requests <= requests + {31'd0, request_q};
             beats    <= beats + {31'd0, beat_q};
-            writes   <= writes + {28'd0, retire_sum};
-            releases <= releases + {26'd0, release_sum};
         end
     end
+
+    // WRITES and RELEASES add several at a time, so their low byte carries
+    // into the upper bits a cycle later. The held copy adds a carry still in
+    // flight, which keeps every snapshot exact.
+    reg [7:0]  writes_low;
+    reg [23:0] writes_high;
+    reg        writes_carry;
+    reg [7:0]  releases_low;
+    reg [23:0] releases_high;
+    reg        releases_carry;
+
+    // The upper bits plus one are prepared a byte at a time from the values
+    // of the cycle before. That is exact whenever a carry comes, because the
+    // low byte overflows at most once in five cycles (48 releases a cycle).
+    reg [23:0] writes_byte_plus;
+    reg [1:0]  writes_byte_full;
+    reg [23:0] releases_byte_plus;
+    reg [1:0]  releases_byte_full;
+
+    always @(posedge clk_sm) begin
+        writes_byte_plus   <= {writes_high[23:16] + 8'd1, writes_high[15:8] + 8'd1, writes_high[7:0] + 8'd1};
+        releases_byte_plus <= {releases_high[23:16] + 8'd1, releases_high[15:8] + 8'd1, releases_high[7:0] + 8'd1};
+        writes_byte_full   <= {&writes_high[15:8], &writes_high[7:0]};
+        releases_byte_full <= {&releases_high[15:8], &releases_high[7:0]};
+    end
+
+    wire [23:0] writes_high_plus   = {(&writes_byte_full) ? writes_byte_plus[23:16] : writes_high[23:16],
+                                      writes_byte_full[0] ? writes_byte_plus[15:8] : writes_high[15:8],
+                                      writes_byte_plus[7:0]};
+    wire [23:0] releases_high_plus = {(&releases_byte_full) ? releases_byte_plus[23:16] : releases_high[23:16],
+                                      releases_byte_full[0] ? releases_byte_plus[15:8] : releases_high[15:8],
+                                      releases_byte_plus[7:0]};
+    wire [23:0] writes_high_next   = writes_carry ? writes_high_plus : writes_high;
+    wire [23:0] releases_high_next = releases_carry ? releases_high_plus : releases_high;
+
+    wire [8:0] writes_low_next   = {1'b0, writes_low} + {5'd0, retire_sum};
+    wire [8:0] releases_low_next = {1'b0, releases_low} + {3'd0, release_sum};
+
+    always @(posedge clk_sm) begin
+        if (rst_sm) begin
+            writes_low     <= 8'd0;
+            writes_high    <= 24'd0;
+            writes_carry   <= 1'b0;
+            releases_low   <= 8'd0;
+            releases_high  <= 24'd0;
+            releases_carry <= 1'b0;
+        end else begin
+            writes_high    <= writes_high_next;
+            releases_high  <= releases_high_next;
+            writes_carry   <= set_count_en & writes_low_next[8];
+            releases_carry <= set_count_en & releases_low_next[8];
+            if (set_count_en) begin
+                writes_low   <= writes_low_next[7:0];
+                releases_low <= releases_low_next[7:0];
+            end
+        end
+    end
+
+    wire [31:0] writes   = {writes_high_next, writes_low};
+    wire [31:0] releases = {releases_high_next, releases_low};
 
     // held copy for the snapshot
     wire snap_capture = snap_req_sync ^ snap_seen;

@@ -481,15 +481,26 @@ module acu_coalescer #(
     wire [8:0] limit_next = (req_limit == 9'd0) ? 9'd1
                           : (req_limit > TAGS[8:0]) ? TAGS[8:0] : req_limit;
 
+    // The next room flag is picked from three compares of the present count
+    // (a tag taken, none or both, a tag returned), so the count's add stays
+    // off that path.
+    reg  [8:0] limit_less;
+    wire       room_keep = count < limit;
+    wire       room_up   = count < limit_less;
+    wire       room_down = count <= limit;
+
     always @(posedge clk) begin
         if (rst) begin
-            count <= 9'd0;
-            limit <= TAGS[8:0];
-            room  <= 1'b1;
+            count      <= 9'd0;
+            limit      <= TAGS[8:0];
+            limit_less <= TAGS[8:0] - 9'd1;
+            room       <= 1'b1;
         end else begin
-            count <= form ? count_up : count_keep;
-            limit <= limit_next;
-            room  <= form ? (count_up < limit) : (count_keep < limit);
+            count      <= form ? count_up : count_keep;
+            limit      <= limit_next;
+            limit_less <= limit_next - 9'd1;
+            room       <= form ? (tag_free_valid ? room_keep : room_up)
+                               : (tag_free_valid ? room_down : room_keep);
         end
     end
 

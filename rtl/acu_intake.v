@@ -176,13 +176,10 @@ module acu_intake (
     reg  [48*2-1:0] open_q;
     wire [48*2-1:0] open_next;
     wire [47:0]     groups_used;
-    wire [47:0]     cp_warp_hit;
+    wire [63:0]     commit_full;
     wire [47:0]     in_warp_hit;
     wire [48*2-1:0] in_open_bits;
-    wire [48*4-1:0] cp_group_bits;
     reg  [1:0]      in_open;
-    reg  [1:0]      cp_open;
-    reg  [1:0]      cp_oldest;
 
     wire in_copy     = in_valid & (in_op == OP_COPY);
     wire in_commit   = in_valid & (in_op == OP_COMMIT);
@@ -201,21 +198,23 @@ module acu_intake (
             assign in_open_bits[w*2 +: 2] = in_warp_hit[w] ? open_w : 2'd0;
             assign open_next[w*2 +: 2]    = (commit_now & in_warp_hit[w]) ? open_w + 2'd1 : open_w;
             assign groups_used[w]         = (open_w + 2'd1) == oldest_group[w*2 +: 2];
-            assign cp_warp_hit[w]         = (cp_warp == w);
-            assign cp_group_bits[w*4 +: 4] = cp_warp_hit[w] ? {oldest_group[w*2 +: 2], open_w} : 4'd0;
+
+            // A commit of this warp on the port would be held, counting the
+            // commit in the command slot. A held one leaves groups_used set,
+            // which keeps the 48-way in_used off this flag.
+            assign commit_full[w] = groups_used[w]
+                                  | (in_commit & in_warp_hit[w] & ((open_w + 2'd2) == oldest_group[w*2 +: 2]));
         end
     endgenerate
+
+    assign commit_full[63:48] = 16'd0;
 
     integer n;
 
     always @(*) begin
-        in_open   = 2'd0;
-        cp_open   = 2'd0;
-        cp_oldest = 2'd0;
+        in_open = 2'd0;
         for (n = 0; n < 48; n = n + 1) begin
-            in_open   = in_open | in_open_bits[n*2 +: 2];
-            cp_open   = cp_open | cp_group_bits[n*4 +: 2];
-            cp_oldest = cp_oldest | cp_group_bits[n*4+2 +: 2];
+            in_open = in_open | in_open_bits[n*2 +: 2];
         end
     end
 
@@ -251,10 +250,8 @@ module acu_intake (
     // a held commit stops the port from the next cycle.
     reg copy_open;
 
-    // The warp of the port is looked up apart from the commit being handled,
-    // which keeps the late port inputs off the 48-way selects in series.
-    wire [1:0] cp_open_next = cp_open + {1'b0, commit_now & (cp_warp == in_warp)};
-    wire       cp_used      = (cp_open_next + 2'd1) == cp_oldest;
+    // The late port warp only selects one flag of the state-only vector.
+    wire cp_used = commit_full[cp_warp];
 
     wire copy_open_next = accept_copy ? (cp_beat != 2'd3) : copy_open;
     wire hold_next      = commit_held | (accept & cp_op == OP_COMMIT & cp_used);

@@ -49,61 +49,61 @@ module acu_tracker (
     // banks, well under 64, so nine bits never overflow.
     localparam COUNT_W = 9;
 
-    // event stage
-    reg         token_q;
-    reg  [5:0]  token_warp_q;
-    reg  [1:0]  token_group_q;
-    reg         wait_q;
-    reg  [5:0]  wait_warp_q;
-    reg  [1:0]  wait_count_q;
-    reg         issue_q;
-    reg  [5:0]  issue_warp_q;
-    reg  [1:0]  issue_group_q;
-    reg         done_q;
-    reg  [5:0]  done_warp_q;
-    reg  [1:0]  done_group_q;
-    reg         beat_q;
-    reg  [5:0]  beat_warp_q;
-    reg  [1:0]  beat_group_q;
-    reg  [3:0]  beat_writes_q;
-    reg         beat_final_q;
-    reg  [7:0]  retire_q;
-    reg  [47:0] retire_warp_q;
-    reg  [15:0] retire_group_q;
+    // Counter events are decoded before the event stage: each is kept as a
+    // one-hot of warp[5:3] (with its valid), a one-hot of warp[2:0] and a
+    // one-hot group, so that a counter finds its events with one AND3.
+    function [17:0] decode;
+        input       valid;
+        input [5:0] warp;
+        input [1:0] group;
+        begin
+            decode = {(6'd1 << warp[5:3]) & {6{valid}}, 8'd1 << warp[2:0], 4'd1 << group};
+        end
+    endfunction
 
-    always @(posedge clk) begin
-        if (rst) begin
-            token_q  <= 1'b0;
-            wait_q   <= 1'b0;
-            issue_q  <= 1'b0;
-            done_q   <= 1'b0;
-            beat_q   <= 1'b0;
-            retire_q <= 8'd0;
-        end else begin
-            token_q  <= token_valid;
-            wait_q   <= wait_valid;
-            issue_q  <= issue_valid;
-            done_q   <= done_valid;
-            beat_q   <= beat_valid;
-            retire_q <= retire_valid;
+    // event stage
+    reg  [17:0]    token_q;
+    reg  [17:0]    issue_q;
+    reg  [17:0]    done_q;
+    reg  [17:0]    beat_q;
+    reg  [8*18-1:0] retire_q;
+    reg  [4:0]     beat_change_q;
+    reg            wait_q;
+    reg  [5:0]     wait_warp_q;
+    reg  [1:0]     wait_count_q;
+
+    integer n;
+    reg [8*18-1:0] retire_decoded;
+
+    always @(*) begin
+        for (n = 0; n < 8; n = n + 1) begin
+            retire_decoded[n*18 +: 18] = decode(retire_valid[n], retire_warp[n*6 +: 6], retire_group[n*2 +: 2]);
         end
     end
 
     always @(posedge clk) begin
-        token_warp_q   <= token_warp;
-        token_group_q  <= token_group;
-        wait_warp_q    <= wait_warp;
-        wait_count_q   <= wait_count;
-        issue_warp_q   <= issue_warp;
-        issue_group_q  <= issue_group;
-        done_warp_q    <= done_warp;
-        done_group_q   <= done_group;
-        beat_warp_q    <= beat_warp;
-        beat_group_q   <= beat_group;
-        beat_writes_q  <= beat_writes;
-        beat_final_q   <= beat_final;
-        retire_warp_q  <= retire_warp;
-        retire_group_q <= retire_group;
+        if (rst) begin
+            token_q  <= 18'd0;
+            issue_q  <= 18'd0;
+            done_q   <= 18'd0;
+            beat_q   <= 18'd0;
+            retire_q <= {8*18{1'b0}};
+            wait_q   <= 1'b0;
+        end else begin
+            token_q  <= decode(token_valid, token_warp, token_group);
+            issue_q  <= decode(issue_valid, issue_warp, issue_group);
+            done_q   <= decode(done_valid, done_warp, done_group);
+            beat_q   <= decode(beat_valid, beat_warp, beat_group);
+            retire_q <= retire_decoded;
+            wait_q   <= wait_valid;
+        end
+    end
+
+    // a beat adds its row writes and, when final, drops its own charge
+    always @(posedge clk) begin
+        beat_change_q <= {1'b0, beat_writes} - {4'd0, beat_final};
+        wait_warp_q   <= wait_warp;
+        wait_count_q  <= wait_count;
     end
 
     // per warp: counters, oldest pointer, pending wait
@@ -112,15 +112,18 @@ module acu_tracker (
     genvar b;
     generate
         for (w = 0; w < 48; w = w + 1) begin : g_warp
-            wire        token_warp_hit  = token_q & (token_warp_q == w);
-            wire        issue_warp_hit  = issue_q & (issue_warp_q == w);
-            wire        done_warp_hit   = done_q & (done_warp_q == w);
-            wire        beat_warp_hit   = beat_q & (beat_warp_q == w);
+            localparam HIGH = 12 + w / 8;
+            localparam LOW  = 4 + w % 8;
+
+            wire        token_warp_hit  = token_q[HIGH] & token_q[LOW];
+            wire        issue_warp_hit  = issue_q[HIGH] & issue_q[LOW];
+            wire        done_warp_hit   = done_q[HIGH] & done_q[LOW];
+            wire        beat_warp_hit   = beat_q[HIGH] & beat_q[LOW];
             wire        wait_hit        = wait_q & (wait_warp_q == w);
             wire [7:0]  retire_warp_hit;
 
             for (b = 0; b < 8; b = b + 1) begin : g_bank
-                assign retire_warp_hit[b] = retire_q[b] & (retire_warp_q[b*6 +: 6] == w);
+                assign retire_warp_hit[b] = retire_q[b*18 + HIGH] & retire_q[b*18 + LOW];
             end
 
             // the counters load only when an event names this warp
@@ -142,33 +145,54 @@ module acu_tracker (
                 wire [7:0] retire_hit;
 
                 for (b = 0; b < 8; b = b + 1) begin : g_bank
-                    assign retire_hit[b] = retire_warp_hit[b] & (retire_group_q[b*2 +: 2] == g);
+                    assign retire_hit[b] = retire_warp_hit[b] & retire_q[b*18 + g];
                 end
 
-                wire       token_hit = token_warp_hit & (token_group_q == g);
-                wire       issue_hit = issue_warp_hit & (issue_group_q == g);
-                wire       done_hit  = done_warp_hit & (done_group_q == g);
-                wire       beat_hit  = beat_warp_hit & (beat_group_q == g);
+                wire token_hit = token_warp_hit & token_q[g];
+                wire issue_hit = issue_warp_hit & issue_q[g];
+                wire done_hit  = done_warp_hit & done_q[g];
+                wire beat_hit  = beat_warp_hit & beat_q[g];
 
                 wire [3:0] retire_sum = {3'd0, retire_hit[0]} + {3'd0, retire_hit[1]}
                                       + {3'd0, retire_hit[2]} + {3'd0, retire_hit[3]}
                                       + {3'd0, retire_hit[4]} + {3'd0, retire_hit[5]}
                                       + {3'd0, retire_hit[6]} + {3'd0, retire_hit[7]};
-                wire [3:0] plus  = {3'd0, token_hit} + {3'd0, issue_hit}
-                                 + (beat_hit ? beat_writes_q : 4'd0);
-                wire [3:0] minus = retire_sum + {3'd0, done_hit} + {3'd0, beat_hit & beat_final_q};
-                wire [COUNT_W+1:0] total = {2'b00, count} + {{(COUNT_W-2){1'b0}}, plus}
-                                         - {{(COUNT_W-2){1'b0}}, minus};
+                wire [4:0] beat_change = beat_hit ? beat_change_q : 5'd0;
+
+                // The events are added to the low four bits only, giving -10
+                // to 25, and the upper bits take the carry or borrow through
+                // increment and decrement terms prepared from the count alone.
+                wire [5:0] low_total = {2'b00, count[3:0]} + {beat_change[4], beat_change}
+                                     + {5'd0, token_hit} + {5'd0, issue_hit}
+                                     - {5'd0, done_hit} - {2'd0, retire_sum};
+                wire       carry     = (low_total[5:4] == 2'b01);
+                wire       borrow    = low_total[5];
+                wire [4:0] high      = count[8:4];
+                wire [4:0] high_ones;
+                wire [4:0] high_zeros;
+                wire [4:0] high_next;
+
+                assign high_ones[0]  = 1'b1;
+                assign high_zeros[0] = 1'b1;
+
+                for (b = 1; b < 5; b = b + 1) begin : g_high
+                    assign high_ones[b]  = high_ones[b-1] & high[b-1];
+                    assign high_zeros[b] = high_zeros[b-1] & ~high[b-1];
+                end
+
+                assign high_next = high ^ (({5{carry}} & high_ones) | ({5{borrow}} & high_zeros));
 
                 // Never below zero, so a stray event after a reset cannot
                 // leave a group that never completes.
+                wire below_zero = borrow & high_zeros[4] & ~high[4];
+
                 always @(posedge count_clk) begin
                     if (rst) begin
                         count <= {COUNT_W{1'b0}};
-                    end else if (total[COUNT_W+1]) begin
+                    end else if (below_zero) begin
                         count <= {COUNT_W{1'b0}};
                     end else begin
-                        count <= total[COUNT_W-1:0];
+                        count <= {high_next, low_total[3:0]};
                     end
                 end
 
