@@ -184,7 +184,7 @@ clean:
 FORCE:
 
 # integration: the README's test command
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 ci:
 	signoff run signoff/acu.toml --only $(CI_CHECKS) --out build/ci/function
 	$(MAKE) ci-flow

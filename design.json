@@ -79,6 +79,7 @@
       "+test=dr_progress",
       "+test=lanes",
       "+test=registers",
+      "+test=warp_groups",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

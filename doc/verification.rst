@@ -137,6 +137,9 @@ Checks in every run
   beats that carry no more data.
 * Every wait is released in the end: each test drains its warps with a commit
   and a wait 0, and most read the rows they used back through the LSU.
+* In test mode (``shift_power``), with the unit idle, the ready outputs of a
+  domain are low exactly while its reset input is low, whether the functional
+  clocks are stopped or running, and the valid outputs stay low.
 
 Runs
 ----
@@ -150,17 +153,23 @@ Run                Stimulus                                                     
                    other group; L1 latency 24, one beat a cycle; 1,000-cycle
                    window after 300 cycles; drain and readback of banks 6 and 7
 ``shift_power``    rows written in every bank; clocks stopped low,              test mode, resets after
-                   ``test_mode``, ``scan_en``, ``tclk0..2`` at 10 ns rising     test mode
-                   at 0, 3.333 and 6.667 ns, 0, 0, 1, 1 on each chain input for
-                   1,000 periods; both resets; readback and one copy
+                   ``test_mode``, ``scan_en``, ``tclk0..2`` at 10 ns rising     test mode, resets in
+                   at 0, 3.333 and 6.667 ns, 0, 0, 1, 1 on each chain input for test mode
+                   1,000 periods; both resets; readback and one copy; then
+                   ``test_mode`` 1 with the unit idle, each reset input
+                   pulsed with the clocks stopped, and 12 cycles of the
+                   functional clocks with both resets high; both resets and
+                   readback
 ``reset_sm``       random traffic with ``REQ_LIMIT`` 6 and ``COUNT_EN`` 0;      DR-4, R2-6, (e), count
                    ``sm_rst_n`` low for 24 cycles with requests, beats, LSU     read in reset, stale beat
                    reads and waits in flight; ``COPIES`` and ``STATUS`` read
                    during it; a wait, an LSU read and a beat of a pre-reset
                    tag in the first cycle after; traffic again, CTRL back to 3
-``reset_fab``      random traffic; ``fab_rst_n`` low during a count read's      R2-4, R2-6, (c), (e)
-                   data phase with a write queued behind it; a second reset
-                   with a write presented during it and a read behind; copies
+``reset_fab``      random traffic; ``fab_rst_n`` low during a count read's      R2-4, R2-6, (c), (e),
+                   data phase with a write queued behind it; a second reset     STATUS bit 16 after
+                   with a write presented during it and a read behind; a        the reset
+                   third with a ``REQ_LIMIT`` read presented during it and a
+                   ``STATUS`` read taken at the first edge after it; copies
                    go on throughout
 ``dr_groups``      waits with nothing outstanding, empty groups, copies with    DR-1, DR-3, R2-1, R2-5,
                    no valid lane; wait 1 after a slow group 0 and a fast group  (a), (d)
@@ -180,8 +189,10 @@ Run                Stimulus                                                     
                    rows, under 4-byte and 8-byte partial copies; one lane to
                    bank 2 under LSU writes, commit, commit, wait 1; the LSU
                    writing the low half of a row whose high half a 4-byte copy
-                   writes; an LSU write to the other half of a row 0 to 3
-                   cycles after a copy's beat; 8-byte coalesced copies as a
+                   writes; a beat with 4-byte lanes on four rows of bank 4
+                   and eight LSU writes to the other bytes of those rows,
+                   each after a free bank cycle, starting 0 to 7 cycles
+                   after the beat; 8-byte coalesced copies as a
                    stream, then 24 more held in the L1 (as many as the tags
                    take) and returned one beat a cycle
 ``lanes``          source sizes 0 to 16 over every size and size code 3;        lane rules, (d), junk
@@ -195,6 +206,14 @@ Run                Stimulus                                                     
                    IDLE, BUSY and a SEQ burst; ``COPY_EN`` 0 holding a wait
                    off; ``COUNT_EN`` 0 freezing the counts; ``REQ_LIMIT`` 0
                    and 511
+``warp_groups``    all 48 warps: three committed groups of one held line        every warp and group,
+                   each and a wait 2, the lines let go one at a time with       waits 2, 1, 0 pending,
+                   waits 1 and 0 in between, each release within 12 cycles      group sizes, local
+                   of its beat; then four groups a warp of 136 requests         requests on every tag
+                   each (32-lane copies, one line a lane), all issued before
+                   the first returns (L1 latency 200); then one locally
+                   completed copy for each tag, with the tags below it held
+                   in the L1 by another warp
 ``random``         10 random warps; copies of every size, random masks and      DR-2, every release
 (seeds 1, 2)       source sizes, coalesced, scattered, one-line and shared      bound, all of the above
                    global addresses and overlapping shared rows; commits,       at random
@@ -214,7 +233,7 @@ Where requests meet
 Case from the specification                            Run
 ====================================================== =========================================
 LSU and copy write on one bank in one cycle            ``workload``, ``dr_drain``, ``random``
-LSU write and partial copy write on one row            ``dr_progress``
+LSU write and partial copy write on one row            ``dr_progress`` (offsets 0 to 7)
 LSU and copy on the same bytes before the release      ``dr_progress``, ``random``
 LSU write, then an access on the next cycle            every run with LSU writes
 copy write waiting 32 cycles                           ``dr_progress``
@@ -228,7 +247,7 @@ lane or request with source size 0                     ``lanes``, ``random``
 beat for a tag with nothing outstanding                ``lanes``, ``reset_sm``, ``random``
 ``REQ_LIMIT`` written below the number in flight       ``lanes``
 count read while clk_sm is in reset                    ``reset_sm``
-AHB address phase during the clk_fab reset             ``reset_fab``
+AHB address phase during the clk_fab reset             ``reset_fab`` (a write and a read)
 reset of one domain alone                              ``reset_sm``, ``reset_fab``
 ``scan_en`` or ``test_mode`` change                    ``shift_power`` (stimulus obeys the rule)
 ====================================================== =========================================
@@ -250,6 +269,19 @@ Figure                                 Run         Meaning
 
 The workload's activity is the functional power case and ``shift_power`` the
 shift case. The AHB is idle during the workload window.
+
+Group sizes and tags
+~~~~~~~~~~~~~~~~~~~~
+
+A group's outstanding work can be large, because every request of a copy
+counts until its beat has been written. ``warp_groups`` gives each of the 192
+groups (48 warps, four each) 136 requests in flight at once, so that the count
+passes 64 and 128 on the way up and again on the way down. The design takes
+the lowest free tag, which the ports do not show, so the run makes every tag
+the lowest free one in turn. With ``t`` lines held in the L1 by warp 1, warp 0
+sends one copy whose lanes all have source size 0 and waits for its release,
+and then warp 1 adds one more held line. These requests never reach the L1,
+so only the release and the zero data of each are checked.
 
 Choices where the specification is open
 ----------------------------------------
@@ -293,3 +325,28 @@ What is not checked
   are checked by the shift simulation after stitching.
 * The clocks keep one phase relation; other phases of clk_fab against clk_sm are
   not tried.
+* A read in its data phase when the clk_fab reset asserts is not checked (see
+  the choices above). Only a read presented during the reset must return the
+  value after it.
+
+Mutants that no port test reaches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some mutants change nothing that the specification defines at the ports, or
+only after far more cycles than a run can take. They are left as survivors.
+
+====================================== ===================================================
+Mutant                                 Why no test catches it
+====================================== ===================================================
+clock-gate enable stuck at 1, or its   the gated flops load the value they would have
+test pin inverted in functional mode   kept, so only power changes
+SRAM select stuck at 1                 the macro is read while idle and the data is not
+                                       used, so only power changes
+regfile read enable stuck at 1         as above, for the pending table
+high bits of the 32-bit counts         RELEASES bit 12 needs 4,096 releases and the other
+(``COPIES`` to ``RELEASES``)           counts more events still, too many for a short run
+``lsu_rdata`` changing between reads   the data is defined only with ``lsu_rvalid`` high
+====================================== ===================================================
+
+The mutant check's own equivalence proof is meant to set the power-only cases
+aside, and when it does not finish they count as survivors.

@@ -1172,7 +1172,8 @@ package acu_ref_pkg;
           bit none_reset = 1'b1;
           if (data[31:17] != 0 || data[15:9] != 0)
             error($sformatf("STATUS read %h has unused bits set", data));
-          for (int t = now - 24; t <= now; t++)
+          // the current cycle may not be recorded yet
+          for (int t = now - 24; t < now; t++)
             if (t >= 1) begin
               if (history_reset[t % HISTORY])
                 none_reset = 1'b0;

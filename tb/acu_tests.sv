@@ -537,6 +537,7 @@
     int rows[$];
     logic [31:0] value;
     int write_id;
+    int read_id;
     watchdog_cycles = 6000;
     start_bench();
 
@@ -604,6 +605,30 @@
     ahb_results.delete(write_id + 1);
     ahb_read(REG_COPIES, value);
 
+    // a read presented during the clk_fab reset returns the reset value,
+    // and STATUS read right behind it has bit 16 clear
+    cycles(100);
+    @(posedge clk_fab);
+    #(fab_period_ns * 0.3);
+    assert_fab_reset();
+    @(posedge clk_fab);
+    read_id = ahb_next_id;
+    ahb_queue.push_back('{id: ahb_next_id++, sel: 1'b1, write: 1'b0, address: REG_REQ_LIMIT, data: '0, size: 2,
+                          trans: 2, check: 1'b1});
+    ahb_queue.push_back('{id: ahb_next_id++, sel: 1'b1, write: 1'b0, address: REG_STATUS, data: '0, size: 2,
+                          trans: 2, check: 1'b1});
+    repeat (5) @(posedge clk_fab);
+    if (!(ahb_data_valid && ahb_data.id == read_id && ahb_data_recorded))
+      fail("AHB read presented during the clk_fab reset was not taken");
+    #(fab_period_ns * 0.3);
+    fab_rst_n = 1'b1;
+    while (!ahb_results.exists(read_id + 1))
+      @(posedge clk_fab);
+    if (ahb_accepted_rise[read_id + 1] != 3)
+      fail("STATUS read not taken in the first cycle after the clk_fab reset");
+    ahb_results.delete(read_id);
+    ahb_results.delete(read_id + 1);
+
     cycles(300);
     feeder_run = 1'b0;
     drain(warps);
@@ -639,6 +664,79 @@
     end
   endtask
 
+  task automatic stop_functional_clocks();
+    @(posedge clk_sm);
+    #(period_ns * 0.7);
+    sm_clock_on = 1'b0;
+    fab_clock_on = 1'b0;
+    sm_reset_acted = 1'b0;
+    fab_reset_acted = 1'b0;
+    #20.0;
+  endtask
+
+  task automatic resets_after_test_mode();
+    assert_sm_reset();
+    assert_fab_reset();
+    sm_clock_on = 1'b1;
+    fab_clock_on = 1'b1;
+    repeat (4) @(posedge clk_fab);
+    #(period_ns * 0.3);
+    fab_rst_n = 1'b1;
+    @(posedge clk_sm);
+    #(period_ns * 0.3);
+    sm_rst_n = 1'b1;
+    while (sm_in_reset() || fab_in_reset())
+      @(posedge clk_sm);
+    cycles(2);
+  endtask
+
+  // In test mode the reset inputs act directly: with the unit idle, the
+  // ready outputs are low exactly while their reset input is low.
+  function automatic void check_test_mode_ports(string when);
+    bit sm_low = sm_rst_n !== 1'b1;
+    bit fab_low = fab_rst_n !== 1'b1;
+    if (l1_req_valid !== 1'b0 || lsu_rvalid !== 8'h00 || rel_valid !== 48'h0)
+      fail($sformatf("valid output high in test mode, %s", when));
+    if (cp_ready !== !sm_low || lsu_ready !== {8{!sm_low}} || l1_ret_ready !== !sm_low)
+      fail($sformatf("test mode, %s: cp_ready %b lsu_ready %b l1_ret_ready %b with sm_rst_n %b", when, cp_ready,
+                     lsu_ready, l1_ret_ready, sm_rst_n));
+    if (ahb_hreadyout !== !fab_low)
+      fail($sformatf("test mode, %s: ahb_hreadyout %b with fab_rst_n %b", when, ahb_hreadyout, fab_rst_n));
+  endfunction
+
+  task automatic test_mode_resets();
+    stop_functional_clocks();
+    test_mode = 1'b1;
+    #10.0;
+    check_test_mode_ports("clocks stopped");
+    sm_rst_n = 1'b0;
+    #5.0;
+    check_test_mode_ports("clocks stopped, sm_rst_n low");
+    sm_rst_n = 1'b1;
+    #5.0;
+    check_test_mode_ports("clocks stopped, sm_rst_n high again");
+    fab_rst_n = 1'b0;
+    #5.0;
+    check_test_mode_ports("clocks stopped, fab_rst_n low");
+    fab_rst_n = 1'b1;
+    #5.0;
+    check_test_mode_ports("clocks stopped, fab_rst_n high again");
+
+    // functional clocks running with both reset inputs high
+    sm_clock_on = 1'b1;
+    fab_clock_on = 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      @(posedge clk_sm);
+      #(period_ns * 0.3);
+      check_test_mode_ports("functional clocks running");
+    end
+    stop_functional_clocks();
+    check_test_mode_ports("clocks stopped after running");
+    test_mode = 1'b0;
+    #10.0;
+    resets_after_test_mode();
+  endtask
+
   task automatic test_shift_power();
     int rows[$];
     real start_ns;
@@ -650,13 +748,7 @@
     readback(rows, 8'hff);
 
     // stop the functional clocks low, then enter shift
-    @(posedge clk_sm);
-    #(period_ns * 0.7);
-    sm_clock_on = 1'b0;
-    fab_clock_on = 1'b0;
-    sm_reset_acted = 1'b0;
-    fab_reset_acted = 1'b0;
-    #20.0;
+    stop_functional_clocks();
     test_mode = 1'b1;
     #10.0;
     scan_en = 1'b1;
@@ -680,19 +772,7 @@
     #10.0;
     test_mode = 1'b0;
     #10.0;
-    assert_sm_reset();
-    assert_fab_reset();
-    sm_clock_on = 1'b1;
-    fab_clock_on = 1'b1;
-    repeat (4) @(posedge clk_fab);
-    #(period_ns * 0.3);
-    fab_rst_n = 1'b1;
-    @(posedge clk_sm);
-    #(period_ns * 0.3);
-    sm_rst_n = 1'b1;
-    while (sm_in_reset() || fab_in_reset())
-      @(posedge clk_sm);
-    cycles(2);
+    resets_after_test_mode();
 
     // the banks kept their contents
     readback(rows, 8'hff);
@@ -705,6 +785,9 @@
     rows.delete();
     rows.push_back(8'h40);
     rows.push_back(8'h41);
+    readback(rows, 8'hff);
+
+    test_mode_resets();
     readback(rows, 8'hff);
   endtask
 
@@ -1106,22 +1189,33 @@
     lsu_hammer = 1'b0;
     wait_lsu_idle();
 
-    // a 4-byte copy to bytes 0 to 3 of row 9 in bank 4 and an LSU write to
-    // bytes 16 to 31 of that row, 0 to 3 cycles after the copy's beat
-    for (int offset = 0; offset < 4; offset++) begin
+    // 4-byte copies to bytes 0 to 3 of rows 8 to 11 in bank 4, and LSU
+    // writes to the other bytes of those rows from 0 to 7 cycles after the
+    // copy's beat, with a free bank cycle before each
+    for (int offset = 0; offset < 8; offset++) begin
       int start = l1_beats_accepted;
       lanes_clear();
-      lane_set(0, 48'h0000_3a00_0000 + 48'(offset) * 48'h80, 16'(9 << 8 | 4 << 5), 0, 4);
+      for (int i = 0; i < 4; i++)
+        lane_set(i, 48'h0000_3a00_0000 + 48'(offset) * 48'h80 + 48'(4 * i), 16'((8 + i) << 8 | 4 << 5), 0, 4);
       push_copy(7);
       push_commit(7);
       push_wait(7, 0);
       while (l1_beats_accepted == start)
         @(posedge clk_sm);
       cycles(offset);
-      lsu_queue[4].push_back('{write: 1'b1, row: 9, half: 1, data: random_data(), mask: 16'hffff});
+      for (int k = 0; k < 8; k++) begin
+        int target_row = 8 + (k + offset) % 4;
+        int target_half = k / 4;
+        lsu_queue[4].push_back('{write: 1'b1, row: target_row, half: target_half, data: random_data(),
+                                 mask: (target_half == 1) ? 16'hffff : 16'hfff0});
+        while (lsu_queue[4].size() > 0)
+          @(posedge clk_sm);
+        cycles(1 + (k + offset) % 2);
+      end
       wait_release(7, 100);
-      lsu_queue[4].push_back('{write: 1'b0, row: 9, half: 0, data: '0, mask: '0});
-      lsu_queue[4].push_back('{write: 1'b0, row: 9, half: 1, data: '0, mask: '0});
+      for (int r = 8; r < 12; r++)
+        for (int h = 0; h < 2; h++)
+          lsu_queue[4].push_back('{write: 1'b0, row: r, half: h, data: '0, mask: '0});
       wait_lsu_idle();
     end
     readback(rows, 8'h16);
@@ -1344,6 +1438,155 @@
   endtask
 
   // ====================================================================
+  // every warp and group: pending waits 2, 1 and 0, group counts above
+  // 128, and locally completed requests on every tag
+
+  // one 16-byte lane on its own line, which the L1 keeps until let go
+  function automatic bit [40:0] push_held_lane(int warp, int index, bit [15:0] saddr);
+    bit [47:0] g = 48'h0000_5000_0000 + 48'(index) * 48'h80;
+    l1_hold[g[47:7]] = NEVER;
+    lanes_clear();
+    lane_set(0, g, saddr, 2, 16);
+    push_copy(warp);
+    return g[47:7];
+  endfunction
+
+  // lets one held line go and checks the release that it allows
+  task automatic release_after_line(int warp, bit [40:0] line);
+    int beats = l1_beats_accepted;
+    int beat_at;
+    if (!wait_queued[warp])
+      fail($sformatf("warp %0d released at %0d before the line it waits for came back", warp, last_release[warp]));
+    l1_hold[line] = 0;
+    while (l1_beats_accepted == beats)
+      @(posedge clk_sm);
+    beat_at = edge_count;
+    wait_release(warp, 40);
+    if (last_release[warp] > beat_at + 12)
+      fail($sformatf("warp %0d released at %0d, more than 12 cycles after its last beat at %0d", warp,
+                     last_release[warp], beat_at));
+  endtask
+
+  task automatic test_warp_groups();
+    bit [40:0] held[WARPS][3];
+    int warps[$];
+    int rows[$];
+    int next_line = 0;
+    int longest = 0;
+    watchdog_cycles = 80000;
+    start_bench();
+    l1_latency_min = 4;
+    l1_latency_max = 4;
+    l1_in_order = 1'b0;
+    lsu_probe = 1'b1;
+    for (int w = 0; w < WARPS; w++)
+      warps.push_back(w);
+
+    // three committed groups a warp, each held in the L1, then a wait 2
+    for (int w = 0; w < WARPS; w++) begin
+      for (int g = 0; g < 3; g++) begin
+        held[w][g] = push_held_lane(w, next_line++, 16'((16 + 3 * g + w / 16) << 8 | (w % 8) << 5 | 16 * (w / 8 % 2)));
+        push_commit(w);
+      end
+      push_wait(w, 2);
+      while (cp_queue.size() > 12)
+        @(posedge clk_sm);
+    end
+    wait_cp_empty();
+    cycles(10);
+
+    // groups land one at a time, so that waits 2, 1 and 0 are pending
+    for (int g = 0; g < 3; g++) begin
+      if (g > 0) begin
+        foreach (warps[k])
+          push_wait(warps[k], 2 - g);
+        wait_cp_empty();
+        cycles(10);
+      end
+      for (int w = 0; w < WARPS; w++)
+        release_after_line(w, held[w][g]);
+    end
+
+    // Each group collects over 128 requests (four copies of 32 lanes on
+    // their own lines and one of 8) before the first of them returns, and
+    // its wait is pending while it drains. A round gives every warp one
+    // group, so each wait has released before its warp's next one.
+    l1_latency_min = 200;
+    l1_latency_max = 200;
+    lsu_probe = 1'b0;
+    for (int round = 0; round < 4; round++)
+      for (int w = 0; w < WARPS; w++) begin
+        int requests_start = l1_requests_accepted;
+        int first = -1;
+        for (int c = 0; c < 5; c++) begin
+          lanes_clear();
+          for (int i = 0; i < ((c < 4) ? COPY_LANES : 8); i++)
+            lane_set(i, 48'h0001_0000_0000 + 48'(next_line++) * 48'h80 + 48'(4 * i),
+                     16'((round * 5 + c) << 8 | (i % 8) << 5 | (i / 8) * 4), 0, 4);
+          push_copy(w);
+          while (cp_queue.size() > 12)
+            @(posedge clk_sm);
+        end
+        if (wait_queued[w])
+          fail($sformatf("warp %0d still waits for its group of the last round", w));
+        push_commit(w);
+        push_wait(w, 0);
+        while (l1_requests_accepted < requests_start + 4 * COPY_LANES + 8) begin
+          @(posedge clk_sm);
+          if (first < 0 && l1_requests_accepted > requests_start)
+            first = edge_count;
+        end
+        if (edge_count - first > longest)
+          longest = edge_count - first;
+      end
+    drain(warps, 5000);
+    // none of a group's requests may return before its last one has issued
+    $display("warp_groups: each group issued its 136 requests within %0d cycles", longest);
+    if (longest >= l1_latency_min)
+      fail($sformatf("a group took %0d cycles to issue its requests, so fewer than 136 were in flight", longest));
+
+    // A local request takes the lowest free tag, so with tags 0 to t-1 held
+    // in the L1 the next one completes on tag t. Warp 1 holds the lines and
+    // warp 0 waits for each local copy.
+    l1_latency_min = 4;
+    l1_latency_max = 4;
+    for (int t = 0; t < TAGS; t++) begin
+      int requests = l1_requests_accepted;
+      lanes_clear();
+      lane_set(0, 48'h0002_0000_0000 + 48'(t) * 48'h80, 16'(26 << 8 | (t % 8) << 5 | 16 * (t / 8 % 2)), 2, 0);
+      push_copy(0);
+      push_commit(0);
+      push_wait(0, 0);
+      wait_release(0, 60);
+      if (t == TAGS - 1)
+        break;
+      void'(push_held_lane(1, next_line++, 16'(27 << 8 | (t % 8) << 5 | 16 * (t / 8 % 2))));
+      while (l1_requests_accepted == requests)
+        @(posedge clk_sm);
+    end
+    for (int k = 0; k < TAGS - 1; k++)
+      l1_hold[(48'h0000_5000_0000 + 48'(next_line - 1 - k) * 48'h80) >> 7] = 0;
+    push_commit(1);
+    push_wait(1, 0);
+    wait_release(1, 1000);
+
+    // a later copy over the bytes of the last local one, whose tag stays free
+    lsu_probe = 1'b1;
+    lanes_clear();
+    lane_set(0, 48'h0003_0000_0000, 16'(26 << 8 | 7 << 5 | 16), 2, 16);
+    push_copy(0);
+    push_commit(0);
+    push_wait(0, 0);
+    wait_release(0, 100);
+    cycles(20);
+
+    for (int r = 16; r < 28; r++)
+      rows.push_back(r);
+    readback(rows, 8'hff);
+    check_counts();
+  endtask
+
+  // ====================================================================
   // AHB registers: map, responses, enables
 
   task automatic test_registers();
@@ -1468,6 +1711,7 @@
       "dr_progress":    test_dr_progress();
       "lanes":          test_lanes();
       "registers":      test_registers();
+      "warp_groups":    test_warp_groups();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(10);
