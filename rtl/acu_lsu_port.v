@@ -49,10 +49,10 @@ module acu_lsu_port (
             wire        input_clk;
             wire        output_clk;
 
-            // Ready is also gated with the reset, to be low from the very
-            // cycle in which the reset asserts.
-            assign lsu_ready[bank] = ready & ~rst;
-            assign accept = lsu_valid[bank] & lsu_ready[bank];
+            // The port sees ready and read valid gated with the domain reset
+            // at the top level, so nothing is taken in reset.
+            assign lsu_ready[bank] = ready;
+            assign accept = lsu_valid[bank] & ready & ~rst;
             assign write_accept = accept & lsu_write[bank];
 
             // ready and reserved cycles
@@ -100,9 +100,17 @@ module acu_lsu_port (
             assign lp_wmask[bank*16 +: 16] = access_wmask;
 
             // output registers
+            // The bank clears its read register at the second edge of a
+            // reset, so this one also loads at the edge after the reset.
+            reg reset_last;
+
+            always @(posedge clk) begin
+                reset_last <= rst;
+            end
+
             acu_clock_gate u_output_gate (
                 .clk     (clk),
-                .en      (sl_rvalid[bank] | rst),
+                .en      (sl_rvalid[bank] | rst | reset_last),
                 .test_en (scan_en),
                 .gclk    (output_clk)
             );
@@ -119,7 +127,7 @@ module acu_lsu_port (
                 read_data <= sl_rdata[bank*128 +: 128];
             end
 
-            assign lsu_rvalid[bank] = read_valid & ~rst;
+            assign lsu_rvalid[bank] = read_valid;
             assign lsu_rdata[bank*128 +: 128] = read_data;
         end
     endgenerate

@@ -49,16 +49,20 @@ module acu_pending_table #(
             );
         end
 
+        // copies of the half, each selecting 16 bits
         if (SPLIT) begin : g_half_select
-            reg read_half;
+            reg [7:0] read_half;
 
             always @(posedge clk) begin
                 if (rd_valid) begin
-                    read_half <= rd_tag[0];
+                    read_half <= {8{rd_tag[0]}};
                 end
             end
 
-            assign rd_data = read_half ? macro_data[255:128] : macro_data[127:0];
+            for (index = 0; index < 8; index = index + 1) begin : g_part
+                assign rd_data[index*16 +: 16] = read_half[index] ? macro_data[128 + index*16 +: 16]
+                                                                  : macro_data[index*16 +: 16];
+            end
         end else begin : g_whole_row
             assign rd_data = macro_data;
         end

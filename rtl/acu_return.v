@@ -1,10 +1,11 @@
 // Return unit. Beats from the L1 wait in a two-entry skid buffer, whose head
-// reads the request's lane records from the pending table; in the next cycle
-// the beat stage extracts each lane's chunk, zero-fills it past the source
-// size, places it in its 32-byte shared row and merges the chunks that share
-// a row. Each bank takes at most one row a cycle into its copy-write entry, and
-// lanes that cannot go yet keep the beat for another pass. Requests whose
-// lanes all have source size zero are completed here with a pseudo-beat.
+// reads the request's lane records from the pending table. In the next cycle
+// the beat stage extracts each lane's chunk, zero-fills it and places it in
+// its 32-byte row; the lane stage then merges the chunks of each bank's row
+// and sends one row a bank per cycle, in as many passes as the lanes need. A
+// row goes to a bank only in a cycle that its slice has granted, so the
+// slice can always take it. Requests whose lanes all have source size zero
+// are completed here with a pseudo-beat.
 module acu_return #(
     parameter LANES = 8
 ) (
@@ -31,7 +32,7 @@ module acu_return #(
     output wire [$clog2(1024/LANES)-1:0]      pt_rd_tag,
     input  wire [LANES*32-1:0]                pt_rd_data,
 
-    // copy-write entries
+    // copy-write rows, one a bank
     output wire [7:0]                         cw_valid,
     input  wire [7:0]                         cw_ready,
     output wire [8*8-1:0]                     cw_row,
@@ -58,6 +59,7 @@ module acu_return #(
     genvar bank;
     genvar tag;
     genvar index;
+    genvar position;
     integer i;
     integer j;
     integer k;
@@ -82,12 +84,27 @@ module acu_return #(
     wire             head_clk;
     wire             spare_clk;
 
-    // beat stage handshake and local pick, defined below
+    // beat stage handshake, local pick and the check of each beat, defined
+    // below
     wire             beat_advance;
     reg              local_picked;
+    wire             new_keep;
+    wire             new_final;
+    reg              new_in_head;
+    reg              new_in_spare;
+    reg              head_keep;
+    reg              head_last;
+    reg              spare_keep;
+    reg              spare_last;
+    wire             head_keep_now;
+    wire             head_last_now;
+    wire             spare_keep_now;
+    wire             spare_last_now;
 
-    assign l1_ret_ready = ready & ~rst;
-    assign accept = l1_ret_valid & l1_ret_ready;
+    // The port sees ready gated with the domain reset at the top level, so
+    // nothing is taken in reset.
+    assign l1_ret_ready = ready;
+    assign accept = l1_ret_valid & ready & ~rst;
 
     assign head_pop = beat_advance & ~local_picked & head_valid;
     assign head_from_spare = head_pop & spare_valid;
@@ -102,29 +119,52 @@ module acu_return #(
             ready <= 1'b0;
             head_valid <= 1'b0;
             spare_valid <= 1'b0;
+            new_in_head <= 1'b0;
+            new_in_spare <= 1'b0;
         end else begin
             ready <= ~spare_valid_next;
             head_valid <= head_from_spare | head_from_port | (head_valid & ~head_pop);
             spare_valid <= spare_valid_next;
+            new_in_head <= head_from_port;
+            new_in_spare <= spare_from_port;
         end
     end
 
+    // Each entry carries the check of its beat: whether it is kept, and
+    // whether it is the request's last half. A beat is checked in the cycle
+    // after it is accepted, and its entry keeps the result from then on.
+    assign head_keep_now = new_in_head ? new_keep : head_keep;
+    assign head_last_now = new_in_head ? new_final : head_last;
+    assign spare_keep_now = new_in_spare ? new_keep : spare_keep;
+    assign spare_last_now = new_in_spare ? new_final : spare_last;
+
+    always @(posedge clk) begin
+        head_keep <= head_from_spare ? spare_keep_now : head_keep_now;
+        head_last <= head_from_spare ? spare_last_now : head_last_now;
+        spare_keep <= spare_keep_now;
+        spare_last <= spare_last_now;
+    end
+
+    // The head loads from the spare whenever it holds a beat, else from the
+    // port; a load with nothing behind it leaves the head empty anyway.
     acu_clock_gate u_head_gate (
         .clk     (clk),
-        .en      (head_from_spare | head_from_port | rst),
+        .en      (head_pop | (accept & ~head_valid) | rst),
         .test_en (scan_en),
         .gclk    (head_clk)
     );
 
     always @(posedge head_clk) begin
-        head_tag <= head_from_spare ? spare_tag : l1_ret_tag;
-        head_half <= head_from_spare ? spare_half : l1_ret_half;
-        head_data <= head_from_spare ? spare_data : l1_ret_data;
+        head_tag <= spare_valid ? spare_tag : l1_ret_tag;
+        head_half <= spare_valid ? spare_half : l1_ret_half;
+        head_data <= spare_valid ? spare_data : l1_ret_data;
     end
 
+    // The spare is empty whenever a beat is accepted, so it can take a copy
+    // of every accepted beat.
     acu_clock_gate u_spare_gate (
         .clk     (clk),
-        .en      (spare_from_port | rst),
+        .en      (accept | rst),
         .test_en (scan_en),
         .gclk    (spare_clk)
     );
@@ -136,18 +176,42 @@ module acu_return #(
     end
 
     // halves outstanding and local requests, one set a tag
+    // An accepted beat claims its half in the cycle after it is taken, so a
+    // repeated half finds it gone, and the later of two halves finds the
+    // other one gone and is the request's last. A tag is issued again only
+    // after its last half has been through the lane stage, so a late copy
+    // of a beat cannot be taken for the new request.
 
     reg  [TAGS-1:0]  outstanding_low;
     reg  [TAGS-1:0]  outstanding_high;
     reg  [TAGS-1:0]  local_pending;
     reg  [TAG_W-1:0] local_tag;
+    reg              new_valid;
+    reg  [TAG_W-1:0] new_tag;
+    reg              new_half;
     wire             local_take;
-    wire             beat_clear;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            new_valid <= 1'b0;
+        end else begin
+            new_valid <= accept;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (accept) begin
+            new_tag <= l1_ret_tag;
+            new_half <= l1_ret_half;
+        end
+    end
+
+    assign new_keep = new_half ? outstanding_high[new_tag] : outstanding_low[new_tag];
+    assign new_final = ~(new_half ? outstanding_low[new_tag] : outstanding_high[new_tag]);
 
     // beat stage state, defined below
     reg              beat_busy;
     reg              beat_local;
-    reg              beat_drop;
     reg [TAG_W-1:0]  beat_tag;
     reg              beat_half;
 
@@ -158,7 +222,7 @@ module acu_return #(
             wire take_hit;
 
             assign issue_hit = issue_valid & (issue_tag == tag);
-            assign clear_hit = beat_clear & (beat_tag == tag);
+            assign clear_hit = new_valid & (new_tag == tag);
             assign take_hit = local_take & (local_tag == tag);
 
             always @(posedge clk) begin
@@ -171,10 +235,10 @@ module acu_return #(
                     outstanding_high[tag] <= issue_halves[1];
                     local_pending[tag] <= ~|issue_halves;
                 end else begin
-                    if (clear_hit & ~beat_half) begin
+                    if (clear_hit & ~new_half) begin
                         outstanding_low[tag] <= 1'b0;
                     end
-                    if (clear_hit & beat_half) begin
+                    if (clear_hit & new_half) begin
                         outstanding_high[tag] <= 1'b0;
                     end
                     if (take_hit) begin
@@ -185,24 +249,14 @@ module acu_return #(
         end
     endgenerate
 
-    // head lookup
-    // The beat in the beat stage clears its half on the same edge at which the
-    // head moves up, so a head of the same tag is judged as after that clear.
-    wire head_own;
-    wire head_other;
-    wire head_same_tag;
-    wire head_drop;
-    wire head_other_left;
-
-    assign head_own = head_half ? outstanding_high[head_tag] : outstanding_low[head_tag];
-    assign head_other = head_half ? outstanding_low[head_tag] : outstanding_high[head_tag];
-    assign head_same_tag = beat_busy & ~beat_local & ~beat_drop & (beat_tag == head_tag);
-    assign head_drop = ~head_own | (head_same_tag & (beat_half == head_half));
-    assign head_other_left = head_other & ~(head_same_tag & (beat_half != head_half));
-
-    // local pick: lowest tag with a local request, found in two steps of 16
+    // local pick
+    // The lowest group of 16 tags with a local request is found in one cycle
+    // and the lowest tag in it in the next. A picked tag leaves the set when the beat stage takes it, and
+    // the next pick is made two cycles later, which is plenty for these rare
+    // requests.
     reg  [GROUPS-1:0]  group_any;
     reg  [GROUP_W-1:0] group_first;
+    reg  [GROUP_W-1:0] group_found;
     reg  [15:0]        group_bits;
     reg  [3:0]         bit_first;
 
@@ -216,7 +270,7 @@ module acu_return #(
                 group_first = i[GROUP_W-1:0];
             end
         end
-        group_bits = local_pending[group_first*16 +: 16];
+        group_bits = local_pending[group_found*16 +: 16];
         bit_first = 4'd0;
         for (i = 15; i >= 0; i = i - 1) begin
             if (group_bits[i]) begin
@@ -225,79 +279,70 @@ module acu_return #(
         end
     end
 
-    // A picked tag leaves the set when the beat stage takes it, and the next
-    // pick is made a cycle later, which is plenty for these rare requests.
     assign local_take = beat_advance & local_picked;
 
     always @(posedge clk) begin
         if (rst) begin
+            group_found <= {GROUP_W{1'b0}};
             local_picked <= 1'b0;
-        end else if (local_take) begin
-            local_picked <= 1'b0;
-        end else if (!local_picked) begin
-            local_picked <= |group_any;
+        end else begin
+            group_found <= group_first;
+            if (local_take) begin
+                local_picked <= 1'b0;
+            end else if (!local_picked) begin
+                local_picked <= |group_bits;
+            end
         end
     end
 
     always @(posedge clk) begin
         if (!local_picked) begin
-            local_tag <= {group_first, bit_first};
+            local_tag <= {group_found, bit_first};
         end
     end
 
     // beat stage
 
     // The pending-table read for the next beat is made while the current one
-    // is processed. When the current beat needs another pass, that read was
-    // for the wrong tag, so its own row is read again and the beat stage
+    // is processed. When the lane stage cannot take the current beat, that
+    // read was for the wrong tag, so its own row is read again and the beat
     // waits a cycle for it.
-    reg              beat_first;
     reg              beat_live;
-    reg              beat_other;
-    reg [LANES-1:0]  beat_remaining;
+    reg              beat_drop;
+    reg              beat_last;
     reg [511:0]      beat_data;
-    wire [LANES-1:0] remaining_next;
+    wire             lane_accept;
     wire             beat_done;
-    wire             beat_load;
     wire             source_valid;
     wire             reread;
-    wire             final_now;
+    wire             lane_load;
     wire             beat_clk;
 
     assign source_valid = local_picked | head_valid;
-    assign beat_done = beat_busy & (beat_drop | (beat_live & ~|remaining_next));
+    assign beat_done = beat_busy & (beat_drop | (beat_live & lane_accept));
     assign beat_advance = ~beat_busy | beat_done;
-    assign beat_load = beat_advance & source_valid;
     assign reread = beat_busy & ~beat_live;
+    assign lane_load = beat_busy & beat_live & ~beat_drop & lane_accept;
 
     assign pt_rd_valid = reread | source_valid;
     assign pt_rd_tag = reread ? beat_tag : (local_picked ? local_tag : head_tag);
 
-    assign final_now = beat_done & ~beat_drop & (beat_local | ~beat_other);
-    assign beat_clear = beat_done & ~beat_drop & ~beat_local;
 
     always @(posedge clk) begin
         if (rst) begin
             beat_busy <= 1'b0;
             beat_live <= 1'b0;
-            beat_first <= 1'b0;
             beat_local <= 1'b0;
             beat_drop <= 1'b0;
-            beat_other <= 1'b0;
-            beat_remaining <= {LANES{1'b0}};
+            beat_last <= 1'b0;
         end else if (beat_advance) begin
             beat_busy <= source_valid;
             beat_live <= source_valid;
-            beat_first <= source_valid;
             beat_local <= local_picked;
-            beat_drop <= ~local_picked & head_drop;
-            beat_other <= ~local_picked & head_other_left;
+            beat_drop <= ~local_picked & ~head_keep_now;
+            beat_last <= local_picked | head_last_now;
         end else begin
             beat_live <= ~beat_live;
-            beat_first <= 1'b0;
-            if (beat_live) begin
-                beat_remaining <= remaining_next;
-            end
         end
     end
 
@@ -312,7 +357,7 @@ module acu_return #(
     // zero-filled whatever the beat register holds.
     acu_clock_gate u_beat_gate (
         .clk     (clk),
-        .en      ((beat_load & ~local_picked) | rst),
+        .en      ((beat_advance & head_valid) | rst),
         .test_en (scan_en),
         .gclk    (beat_clk)
     );
@@ -327,16 +372,15 @@ module acu_return #(
     // source size, [20:19] size code, [18:5] shared address [15:2], [4:0]
     // spare. The spare bits of lanes 0 and 1 carry the request's warp and
     // group.
-    wire [LANES-1:0]    lane_pending;
-    wire [LANES*3-1:0]  lane_bank;
-    wire [LANES*8-1:0]  lane_row;
-    wire [LANES*8-1:0]  lane_covers;
-    wire [LANES*128-1:0] lane_placed;
+    wire [LANES-1:0]     extract_pending;
+    wire [LANES*3-1:0]   extract_bank;
+    wire [LANES*8-1:0]   extract_row;
+    wire [LANES*8-1:0]   extract_covers;
+    wire [LANES*128-1:0] extract_placed;
 
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-            wire [31:0]  record;
-            wire         record_valid;
+            wire [31:5]  record;
             wire [4:0]   word_offset;
             wire [4:0]   source_size;
             wire [1:0]   size;
@@ -344,56 +388,54 @@ module acu_return #(
             wire         in_half;
             wire         size16;
             wire         size8;
-            wire         size4;
-            wire [127:0] granule;
             wire [1:0]   first_word;
-            wire [31:0]  chunk0;
-            wire [31:0]  chunk1;
-            wire [31:0]  chunk2;
-            wire [31:0]  chunk3;
-            wire [15:0]  keep;
-            wire [127:0] keep_bits;
-            wire [127:0] filled;
+            wire [1:0]   second_word;
+            wire [2:0]   second_byte;
             reg  [7:0]   covers;
             integer      word;
 
-            assign record = pt_rd_data[lane*32 +: 32];
-            assign record_valid = record[31];
+            assign record = pt_rd_data[lane*32 + 5 +: 27];
             assign word_offset = record[30:26];
             assign source_size = record[25:21];
             assign size = record[20:19];
-            assign lane_row[lane*8 +: 8] = record[18:11];
-            assign lane_bank[lane*3 +: 3] = record[10:8];
+            assign extract_row[lane*8 +: 8] = record[18:11];
+            assign extract_bank[lane*3 +: 3] = record[10:8];
             assign row_word = record[7:5];
 
             assign in_half = beat_local | (word_offset[4] == beat_half);
-            assign lane_pending[lane] = beat_live & ~beat_drop & (beat_first ? (record_valid & in_half) : beat_remaining[lane]);
+            assign extract_pending[lane] = record[31] & in_half;
 
-            // chunk from the beat: a 16-byte granule, then the words in it
+            // Placed word p goes to row words p and p + 4, and the covered
+            // words say which of them the chunk writes. It is one of the
+            // beat's 16 words: a 16-byte chunk places its words in order, an
+            // 8-byte chunk its two words twice, a 4-byte chunk its word four
+            // times. Bytes past the source size are zero.
             assign size16 = size[1];
             assign size8 = ~size[1] & size[0];
-            assign size4 = ~size[1] & ~size[0];
-            assign granule = beat_data[word_offset[3:2]*128 +: 128];
             assign first_word = size16 ? 2'd0 : (size8 ? {word_offset[1], 1'b0} : word_offset[1:0]);
-            assign chunk0 = granule[first_word*32 +: 32];
-            assign chunk1 = (~size16 & word_offset[1]) ? granule[127:96] : granule[63:32];
-            assign chunk2 = granule[95:64];
-            assign chunk3 = granule[127:96];
+            assign second_word = size16 ? 2'd1 : (size8 ? {word_offset[1], 1'b1} : word_offset[1:0]);
+            assign second_byte = (size16 | size8) ? 3'd4 : 3'd0;
 
-            // zero fill past the source size
-            for (index = 0; index < 16; index = index + 1) begin : g_keep
-                assign keep[index] = (source_size > index);
-                assign keep_bits[index*8 +: 8] = {8{keep[index]}};
+            for (index = 0; index < 4; index = index + 1) begin : g_word
+                wire [1:0]  sub_word;
+                wire [3:0]  chunk_byte;
+                wire [31:0] keep_bits;
+
+                assign sub_word = (index == 0) ? first_word
+                                : (index == 1) ? second_word
+                                : (index == 2) ? (size16 ? 2'd2 : first_word)
+                                : (size16 ? 2'd3 : second_word);
+                assign chunk_byte = (index == 0) ? 4'd0
+                                  : (index == 1) ? {1'b0, second_byte}
+                                  : (index == 2) ? (size16 ? 4'd8 : 4'd0)
+                                  : (size16 ? 4'd12 : {1'b0, second_byte});
+
+                for (position = 0; position < 4; position = position + 1) begin : g_keep
+                    assign keep_bits[position*8 +: 8] = {8{source_size > ({1'b0, chunk_byte} + position[4:0])}};
+                end
+
+                assign extract_placed[lane*128 + index*32 +: 32] = beat_data[{word_offset[3:2], sub_word}*32 +: 32] & keep_bits;
             end
-
-            assign filled = {chunk3, chunk2, chunk1, chunk0} & keep_bits;
-
-            // Placed word p goes to row words p and p + 4; the covered words
-            // say which of them the chunk writes.
-            assign lane_placed[lane*128 +: 32] = filled[31:0];
-            assign lane_placed[lane*128 + 32 +: 32] = size4 ? filled[31:0] : filled[63:32];
-            assign lane_placed[lane*128 + 64 +: 32] = size16 ? filled[95:64] : filled[31:0];
-            assign lane_placed[lane*128 + 96 +: 32] = size16 ? filled[127:96] : (size8 ? filled[63:32] : filled[31:0]);
 
             always @(*) begin
                 for (word = 0; word < 8; word = word + 1) begin
@@ -407,100 +449,210 @@ module acu_return #(
                 end
             end
 
-            assign lane_covers[lane*8 +: 8] = covers;
+            assign extract_covers[lane*8 +: 8] = covers;
         end
     endgenerate
 
-    // one row a bank
+    // first pass of the lane stage
     // The lowest pending lane of a bank picks the row, and lanes of that bank
-    // with another row wait for the next pass.
-
-    reg [LANES-1:0] lane_first;
-    reg [LANES-1:0] lane_selected;
-    reg [LANES-1:0] lane_taken;
-    reg             same_bank;
-    reg             blocked;
-    wire [7:0]      bank_full;
+    // with another row wait for a later pass. Where two lanes of one row
+    // write the same word, the lower lane wins it; lanes of one row always go
+    // in the same pass, so the winners hold for every pass. The choice for
+    // the first pass is made here and registered with the lanes.
+    reg [LANES-1:0]   extract_first;
+    reg [LANES-1:0]   extract_selected;
+    reg [LANES*8-1:0] extract_banks;
+    reg [LANES*8-1:0] extract_going;
+    reg [LANES*8-1:0] extract_wins;
 
     always @(*) begin
         for (i = 0; i < LANES; i = i + 1) begin
-            lane_first[i] = lane_pending[i];
-            lane_selected[i] = lane_pending[i];
+            for (k = 0; k < 8; k = k + 1) begin
+                extract_banks[i*8 + k] = (extract_bank[i*3 +: 3] == k[2:0]);
+            end
+        end
+        for (i = 0; i < LANES; i = i + 1) begin
+            extract_first[i] = extract_pending[i];
+            extract_selected[i] = extract_pending[i];
             for (j = 0; j < i; j = j + 1) begin
-                same_bank = (lane_bank[j*3 +: 3] == lane_bank[i*3 +: 3]);
-                if (lane_pending[j] & same_bank) begin
-                    lane_first[i] = 1'b0;
+                if (extract_pending[j] & (extract_bank[j*3 +: 3] == extract_bank[i*3 +: 3])) begin
+                    extract_first[i] = 1'b0;
                 end
             end
         end
         for (i = 0; i < LANES; i = i + 1) begin
             for (j = 0; j < i; j = j + 1) begin
-                same_bank = (lane_bank[j*3 +: 3] == lane_bank[i*3 +: 3]);
-                blocked = lane_first[j] & same_bank & (lane_row[j*8 +: 8] != lane_row[i*8 +: 8]);
-                if (blocked) begin
-                    lane_selected[i] = 1'b0;
+                if (extract_first[j] & (extract_bank[j*3 +: 3] == extract_bank[i*3 +: 3])
+                    & (extract_row[j*8 +: 8] != extract_row[i*8 +: 8])) begin
+                    extract_selected[i] = 1'b0;
                 end
             end
-            lane_taken[i] = lane_selected[i] & ~bank_full[lane_bank[i*3 +: 3]];
+            extract_going[i*8 +: 8] = {8{extract_selected[i]}} & extract_banks[i*8 +: 8];
+        end
+        for (i = 0; i < LANES; i = i + 1) begin
+            extract_wins[i*8 +: 8] = extract_covers[i*8 +: 8];
+            for (j = 0; j < i; j = j + 1) begin
+                if (extract_pending[j] & (extract_bank[j*3 +: 3] == extract_bank[i*3 +: 3])
+                    & (extract_row[j*8 +: 8] == extract_row[i*8 +: 8])) begin
+                    extract_wins[i*8 +: 8] = extract_wins[i*8 +: 8] & ~extract_covers[j*8 +: 8];
+                end
+            end
+        end
+    end
+
+    // lane stage
+    // Each lane holds its bank as one hot bit, and the bank again while it is
+    // selected for the current pass; a copy of the banks that have a row in
+    // this pass keeps the send decision off the wide merge.
+
+    reg                  lane_busy;
+    reg                  lane_final;
+    reg [TAG_W-1:0]      lane_tag;
+    reg [5:0]            lane_warp;
+    reg [1:0]            lane_group;
+    reg [LANES-1:0]      lane_pending;
+    reg [LANES*8-1:0]    lane_going;
+    reg [7:0]            lane_bank_going;
+    reg [LANES*8-1:0]    lane_wins;
+    reg [LANES*8-1:0]    lane_banks;
+    reg [LANES*8-1:0]    lane_row;
+    reg [LANES*8-1:0]    lane_covers;
+    reg [LANES*128-1:0]  lane_placed;
+    reg [LANES-1:0]      lane_taken;
+    reg [LANES-1:0]      next_first;
+    reg [LANES-1:0]      next_selected;
+    reg [LANES*8-1:0]    next_going;
+    reg                  same_bank;
+    wire [LANES-1:0]     remaining_next;
+    wire [7:0]           bank_open;
+    wire                 lane_done;
+    wire                 final_now;
+    wire                 lane_clk;
+
+    assign lane_done = lane_busy & ~|remaining_next;
+    assign lane_accept = ~lane_busy | lane_done;
+    assign final_now = lane_done & lane_final;
+
+    // choice for the next pass, among the lanes left by this one
+    always @(*) begin
+        for (i = 0; i < LANES; i = i + 1) begin
+            lane_taken[i] = |(lane_going[i*8 +: 8] & bank_open);
+        end
+        for (i = 0; i < LANES; i = i + 1) begin
+            next_first[i] = remaining_next[i];
+            next_selected[i] = remaining_next[i];
+            for (j = 0; j < i; j = j + 1) begin
+                same_bank = |(lane_banks[j*8 +: 8] & lane_banks[i*8 +: 8]);
+                if (remaining_next[j] & same_bank) begin
+                    next_first[i] = 1'b0;
+                end
+            end
+        end
+        for (i = 0; i < LANES; i = i + 1) begin
+            for (j = 0; j < i; j = j + 1) begin
+                same_bank = |(lane_banks[j*8 +: 8] & lane_banks[i*8 +: 8]);
+                if (next_first[j] & same_bank & (lane_row[j*8 +: 8] != lane_row[i*8 +: 8])) begin
+                    next_selected[i] = 1'b0;
+                end
+            end
+            next_going[i*8 +: 8] = {8{next_selected[i]}} & lane_banks[i*8 +: 8];
         end
     end
 
     assign remaining_next = lane_pending & ~lane_taken;
 
+    function [7:0] bank_any;
+        input [LANES*8-1:0] going;
+        integer lane_index;
+        begin
+            bank_any = 8'd0;
+            for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1) begin
+                bank_any = bank_any | going[lane_index*8 +: 8];
+            end
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (rst) begin
+            lane_busy <= 1'b0;
+            lane_pending <= {LANES{1'b0}};
+            lane_going <= {LANES*8{1'b0}};
+            lane_bank_going <= 8'd0;
+        end else if (lane_load) begin
+            lane_busy <= 1'b1;
+            lane_pending <= extract_pending;
+            lane_going <= extract_going;
+            lane_bank_going <= bank_any(extract_going);
+        end else begin
+            lane_busy <= lane_busy & ~lane_done;
+            lane_pending <= remaining_next;
+            lane_going <= next_going;
+            lane_bank_going <= bank_any(next_going);
+        end
+    end
+
+    acu_clock_gate u_lane_gate (
+        .clk     (clk),
+        .en      (lane_load | rst),
+        .test_en (scan_en),
+        .gclk    (lane_clk)
+    );
+
+    always @(posedge lane_clk) begin
+        lane_final <= beat_last;
+        lane_tag <= beat_tag;
+        lane_warp <= {pt_rd_data[32], pt_rd_data[4:0]};
+        lane_group <= pt_rd_data[34:33];
+        lane_wins <= extract_wins;
+        lane_banks <= extract_banks;
+        lane_row <= extract_row;
+        lane_covers <= extract_covers;
+        lane_placed <= extract_placed;
+    end
+
     // merge of the chunks of each bank's row
-    // Where two lanes write the same word, the lower lane wins.
+    // The selected lanes of a bank share its row, and each word of it has at
+    // most one winning lane among them. Whether the row is whole is found
+    // from the covered words, which is quicker than from the merged ones.
     reg [8*256-1:0] merge_data;
     reg [8*8-1:0]   merge_words;
     reg [8*8-1:0]   merge_row;
-    reg [7:0]       bank_selected;
-    reg             candidate;
-    reg             claimed;
+    reg [8*8-1:0]   bank_covers;
+    reg             winner;
 
     always @(*) begin
         merge_data = {8*256{1'b0}};
         merge_words = {8*8{1'b0}};
         merge_row = {8*8{1'b0}};
-        bank_selected = 8'd0;
+        bank_covers = {8*8{1'b0}};
         for (i = 0; i < 8; i = i + 1) begin
             for (j = 0; j < LANES; j = j + 1) begin
-                if (lane_selected[j] & (lane_bank[j*3 +: 3] == i[2:0])) begin
-                    bank_selected[i] = 1'b1;
-                end
-                if (lane_first[j] & (lane_bank[j*3 +: 3] == i[2:0])) begin
+                if (lane_going[j*8 + i]) begin
                     merge_row[i*8 +: 8] = merge_row[i*8 +: 8] | lane_row[j*8 +: 8];
+                    bank_covers[i*8 +: 8] = bank_covers[i*8 +: 8] | lane_covers[j*8 +: 8];
                 end
-            end
-            for (k = 0; k < 8; k = k + 1) begin
-                claimed = 1'b0;
-                for (j = 0; j < LANES; j = j + 1) begin
-                    candidate = lane_selected[j] & (lane_bank[j*3 +: 3] == i[2:0]) & lane_covers[j*8 + k];
-                    if (candidate & ~claimed) begin
-                        merge_data[i*256 + k*32 +: 32] = merge_data[i*256 + k*32 +: 32] | lane_placed[j*128 + (k % 4)*32 +: 32];
-                    end
-                    claimed = claimed | candidate;
+                for (k = 0; k < 8; k = k + 1) begin
+                    winner = lane_going[j*8 + i] & lane_wins[j*8 + k];
+                    merge_words[i*8 + k] = merge_words[i*8 + k] | winner;
+                    merge_data[i*256 + k*32 +: 32] = merge_data[i*256 + k*32 +: 32]
+                                                   | ({32{winner}} & lane_placed[j*128 + (k % 4)*32 +: 32]);
                 end
-                merge_words[i*8 + k] = claimed;
             end
         end
     end
 
-    // request's warp and group
+    // copy-write rows, one register a bank
 
-    wire [5:0] request_warp;
-    wire [1:0] request_group;
-
-    assign request_warp = {pt_rd_data[32], pt_rd_data[4:0]};
-    assign request_group = pt_rd_data[34:33];
-
-    // copy-write entries, one a bank
-
-    // A row may replace the one that the bank takes on the same edge, so one
-    // entry keeps a bank writing every cycle. The bank decides from registers
-    // on both sides, which keeps the loop back here short.
+    // A row goes only on a grant from its slice, registered once more here,
+    // so it lands three cycles after the slice granted it. A partial row
+    // closes its bank for the next two cycles, since the slice cannot write
+    // it at once and has not yet counted it when it grants those cycles.
     wire [7:0] push;
 
     generate
         for (bank = 0; bank < 8; bank = bank + 1) begin : g_entry
+            reg         grant;
+            reg [1:0]   partial_hold;
             reg         entry_valid;
             reg [255:0] entry_data;
             reg [7:0]   entry_words;
@@ -509,14 +661,18 @@ module acu_return #(
             reg [1:0]   entry_group;
             wire        entry_clk;
 
-            assign bank_full[bank] = entry_valid & ~cw_ready[bank];
-            assign push[bank] = bank_selected[bank] & ~bank_full[bank];
+            assign bank_open[bank] = grant & ~|partial_hold;
+            assign push[bank] = lane_bank_going[bank] & bank_open[bank];
 
             always @(posedge clk) begin
                 if (rst) begin
+                    grant <= 1'b0;
+                    partial_hold <= 2'd0;
                     entry_valid <= 1'b0;
                 end else begin
-                    entry_valid <= push[bank] | bank_full[bank];
+                    grant <= cw_ready[bank];
+                    partial_hold <= {partial_hold[0], push[bank] & ~&bank_covers[bank*8 +: 8]};
+                    entry_valid <= push[bank];
                 end
             end
 
@@ -531,8 +687,8 @@ module acu_return #(
                 entry_data <= merge_data[bank*256 +: 256];
                 entry_words <= merge_words[bank*8 +: 8];
                 entry_row <= merge_row[bank*8 +: 8];
-                entry_warp <= request_warp;
-                entry_group <= request_group;
+                entry_warp <= lane_warp;
+                entry_group <= lane_group;
             end
 
             assign cw_valid[bank] = entry_valid;
@@ -579,8 +735,8 @@ module acu_return #(
             beat_warp <= 6'd0;
             beat_group <= 2'd0;
         end else if ((|push) | final_now) begin
-            beat_warp <= request_warp;
-            beat_group <= request_group;
+            beat_warp <= lane_warp;
+            beat_group <= lane_group;
         end
     end
 
@@ -588,7 +744,7 @@ module acu_return #(
         if (rst) begin
             tag_free_tag <= {TAG_W{1'b0}};
         end else if (final_now) begin
-            tag_free_tag <= beat_tag;
+            tag_free_tag <= lane_tag;
         end
     end
 

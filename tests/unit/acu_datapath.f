@@ -8,3 +8,4 @@ rtl/acu_regfile.v
 rtl/acu_clock_gate.v
 model/macros/fakeram7_256x256.v
 model/macros/fakeregfile_128x64.v
+-v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

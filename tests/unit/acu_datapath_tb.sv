@@ -26,11 +26,14 @@ module acu_datapath_tb;
     reg  [8*16-1:0]   lsu_wmask = '0;
     wire [7:0]        lsu_ready;
     wire [7:0]        lsu_rvalid;
+    wire [7:0]        lsu_ready_reg;
+    wire [7:0]        lsu_rvalid_reg;
     wire [8*128-1:0]  lsu_rdata;
 
     // L1 return and the coalescer side
     reg                l1_ret_valid = 1'b0;
     wire               l1_ret_ready;
+    wire               l1_ret_ready_reg;
     reg  [TAG_W-1:0]   l1_ret_tag = '0;
     reg                l1_ret_half = 1'b0;
     reg  [511:0]       l1_ret_data = '0;
@@ -76,8 +79,8 @@ module acu_datapath_tb;
     acu_lsu_port u_lsu_port (
         .clk (clk), .rst (rst), .scan_en (scan_en),
         .lsu_valid (lsu_valid), .lsu_write (lsu_write), .lsu_row (lsu_row), .lsu_half (lsu_half),
-        .lsu_wdata (lsu_wdata), .lsu_wmask (lsu_wmask), .lsu_ready (lsu_ready),
-        .lsu_rvalid (lsu_rvalid), .lsu_rdata (lsu_rdata),
+        .lsu_wdata (lsu_wdata), .lsu_wmask (lsu_wmask), .lsu_ready (lsu_ready_reg),
+        .lsu_rvalid (lsu_rvalid_reg), .lsu_rdata (lsu_rdata),
         .lp_valid (lp_valid), .lp_write (lp_write), .lp_row (lp_row), .lp_half (lp_half),
         .lp_wdata (lp_wdata), .lp_wmask (lp_wmask),
         .sl_rvalid (sl_rvalid), .sl_rdata (sl_rdata), .sl_block (sl_block)
@@ -102,7 +105,7 @@ module acu_datapath_tb;
 
     acu_return #(.LANES (LANES)) u_return (
         .clk (clk), .rst (rst), .scan_en (scan_en),
-        .l1_ret_valid (l1_ret_valid), .l1_ret_ready (l1_ret_ready), .l1_ret_tag (l1_ret_tag),
+        .l1_ret_valid (l1_ret_valid), .l1_ret_ready (l1_ret_ready_reg), .l1_ret_tag (l1_ret_tag),
         .l1_ret_half (l1_ret_half), .l1_ret_data (l1_ret_data),
         .issue_valid (issue_valid), .issue_tag (issue_tag), .issue_halves (issue_halves),
         .tag_free_valid (tag_free_valid), .tag_free_tag (tag_free_tag),
@@ -112,6 +115,11 @@ module acu_datapath_tb;
         .beat_valid (beat_valid), .beat_warp (beat_warp), .beat_group (beat_group),
         .beat_writes (beat_writes), .beat_final (beat_final), .ev_beat (ev_beat)
     );
+
+    // The top level gates the ready and read-valid registers with the reset.
+    assign lsu_ready = lsu_ready_reg & ~{8{rst}};
+    assign lsu_rvalid = lsu_rvalid_reg & ~{8{rst}};
+    assign l1_ret_ready = l1_ret_ready_reg & ~rst;
 
     acu_pending_table #(.LANES (LANES)) u_pending (
         .clk (clk), .test_mode (test_mode),
@@ -170,6 +178,10 @@ module acu_datapath_tb;
     reg             hold_issue = 1'b0;
     integer         finals_seen = 0;
     integer         requests_issued = 0;
+
+    // each slice's queue head and its write, for the progress figure
+    wire [7:0] queue_head;
+    wire [7:0] retire_next;
 
     // group charges as the tracker would count them
     integer group_count [0:47][0:3];
@@ -616,8 +628,8 @@ module acu_datapath_tb;
                                        retire_warp[b*6 +: 6], retire_group[b*2 +: 2]));
                     end
                 end
-                // cycles that the head of a bank has waited
-                if (cw_valid[b] && !cw_ready[b]) begin
+                // cycles that the head of a bank's queue has waited
+                if (queue_head[b] && !retire_next[b]) begin
                     head_wait[b] = head_wait[b] + 1;
                     if (head_wait[b] > worst_head_wait) begin
                         worst_head_wait = head_wait[b];
@@ -707,16 +719,31 @@ module acu_datapath_tb;
     end
 
     generate
+        for (bank = 0; bank < 8; bank = bank + 1) begin : g_queue
+            assign queue_head[bank] = g_bank[bank].u_slice.head_valid;
+            assign retire_next[bank] = g_bank[bank].u_slice.head_write;
+
+            // a row that lands behind a full queue would be lost
+            always @(posedge clk) begin
+                if (!rst && g_bank[bank].u_slice.arrive_store && g_bank[bank].u_slice.head_stays
+                    && g_bank[bank].u_slice.second_valid && !g_bank[bank].u_slice.head_write) begin
+                    fail($sformatf("bank %0d copy queue overflow", bank));
+                end
+            end
+        end
+    endgenerate
+
+    generate
         for (bank = 0; bank < 8; bank = bank + 1) begin : g_trace
             always @(posedge clk) begin
                 if (bank == trace_bank && g_bank[bank].u_slice.u_ram.select
                     && g_bank[bank].u_slice.u_ram.address == trace_row) begin
-                    $display("trace %0d bank %0d row %0d %s lsu %0d wp %0d copy_w %0d copy_r %0d fetched %0d merge %0d data %h mask %h",
+                    $display("trace %0d bank %0d row %0d %s lsu %0d wp %0d copy_w %0d copy_r %0d fetched %0d merged %0d data %h words %h",
                              cycle, bank, trace_row, g_bank[bank].u_slice.u_ram.write_select ? "write" : "read",
                              g_bank[bank].u_slice.access_valid, g_bank[bank].u_slice.write_phase,
                              g_bank[bank].u_slice.copy_write, g_bank[bank].u_slice.copy_read,
-                             g_bank[bank].u_slice.copy_fetched, g_bank[bank].u_slice.merge_valid,
-                             g_bank[bank].u_slice.u_ram.write_data, cw_mask[bank*32 +: 32]);
+                             g_bank[bank].u_slice.copy_fetched, g_bank[bank].u_slice.head_merged,
+                             g_bank[bank].u_slice.u_ram.write_data, g_bank[bank].u_slice.head_words);
                 end
             end
         end
@@ -742,9 +769,10 @@ module acu_datapath_tb;
         @(negedge clk);
         #0.2;
         rst = 1'b1;
+        @(posedge clk);
         #0.1;
-        if (lsu_ready != 8'd0 || l1_ret_ready) begin
-            fail("ready high in the cycle the reset asserts");
+        if (lsu_ready_reg != 8'd0 || l1_ret_ready_reg || lsu_rvalid_reg != 8'd0) begin
+            fail("ready or read valid register high after the first edge in reset");
         end
         for (b = 0; b < 8; b = b + 1) begin
             for (r = 0; r < 256; r = r + 1) begin
@@ -806,12 +834,13 @@ module acu_datapath_tb;
         reg [7:0] saved_banks;
         saved_banks = lsu_banks;
         timeout = 0;
-        while ((requests_open > 0 || cw_valid != 0 || beats_to_send.size() > 0) && timeout < 20000) begin
+        while ((requests_open > 0 || writes_charged != writes_retired || beats_to_send.size() > 0) && timeout < 20000) begin
             @(negedge clk);
             timeout = timeout + 1;
         end
         if (timeout >= 20000) begin
-            fail($sformatf("no quiescence, %0d requests open, banks %b", requests_open, cw_valid));
+            fail($sformatf("no quiescence, %0d requests open, %0d row writes queued", requests_open,
+                           writes_charged - writes_retired));
         end
         lsu_banks = 8'd0;
         repeat (10) @(negedge clk);
