@@ -40,8 +40,8 @@ DR-5 With the LSU on bank 3 every other       medium   The return unit merges al
      copies made eight read-merge-writes a             register in any free cycle and writes in the
      beat (125 beats per 1,000 cycles).                next. A write waiting 32 cycles reserves
                                                        bank cycles.
-DR-6 At 4 lanes a request, the coalescer      medium   Match vectors per buffer; the next-leader     ``workload`` at 8 lanes and
-     lost a cycle at each buffer switch: 889           compare takes the other full buffer's first   ``make bench-lanes4``
+DR-6 At 4 lanes a request, the coalescer      medium   Match vectors per buffer; the next-leader     ``workload`` at 4 lanes and
+     lost a cycle at each buffer switch: 889           compare takes the other full buffer's first   ``make bench-lanes8``
      beats per 1,000 cycles.                           lane when the current one has none left.
 DR-7 The clk_fab flops (200 to 320) could     high     They join a clk_sm chain of the same group    chain-length check; shift
      not form a chain within 5% of about 417.          behind a lockup latch.                        simulation of every chain

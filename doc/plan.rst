@@ -79,9 +79,11 @@ request issues (at once for a copy with no valid lane), the request's charge
 when its last beat has been queued, and a row write's charge when a bank slice
 performs it. A group whose count is zero is complete once every older group of
 the warp is, so groups retire in order, and a wait of N releases when at most N
-committed groups remain. The counters are 12 bits: the most a group can hold
-is every tag's eight row writes and its charge (128 x 9 at 8 lanes, 256 x 5 at
-4 lanes) plus the tokens of two buffered copies, which is under 1,300.
+committed groups remain.
+
+The counters are 9 bits: a group holds at most one charge for each of the
+256 tags, two copy tokens, and the row writes that sit in the return unit's
+stages and the banks' one-entry queues, fewer than 64, so under 512.
 
 Completion events from the eight slices are registered, the counters update in
 one cycle with every delta of that cycle, and the release is judged from the
@@ -140,8 +142,8 @@ tclk0..tclk2    10 ns      left                         shift, rising at 0,
 =============== ========== ============================ ==========================
 
 Each reset synchronizer asserts its domain's reset asynchronously through the
-kit's asynchronous-reset flop and releases it on the second clock edge after the reset input rises. It is
-left out of scan and bypassed in test mode, so the tester drives the reset
+kit's asynchronous-reset flop and releases it on the second clock edge after
+the reset input rises. It is left out of scan and bypassed in test mode, so the tester drives the reset
 directly. Every other flop has a synchronous reset or none, because no ASAP7
 scan flop has an asynchronous one. The domain's reset also opens every clock
 gate, so gated flops are reset too.
@@ -180,6 +182,13 @@ clocks, hold uncertainty 8 ps, with 5% OCV on cells and nets and 10% on the
 two macros. Every input is driven by a BUFx4 and every output loaded with
 10 fF.
 
+In shift and capture the tester drives and samples every port against a test
+clock, and we give each port 2 ns of outside delay each way, a fifth of the
+10 ns period: ``scan_in`` and ``scan_out`` of chain group g against
+``tclk<g>`` in shift and against ``tclk0`` in capture, and every functional
+port against ``tclk0``. In functional mode the idle chain ends are held to
+500 ps against clk_sm.
+
 Floorplan
 ---------
 
@@ -188,8 +197,8 @@ wide and 0.4 S tall and holds the LSU address unit, so the L has 0.8 S2 of
 area. The cells are estimated at 10,000 um2 and the macros take 23,470 um2,
 so 53% starting utilization needs (10,000 + 23,470) / 0.53 = 63,150 um2 and
 S = sqrt(63,150 / 0.8), about 280 um. The bottom arm is then 280 x 168 um and
-the left arm 140 x 112 um. S is recomputed from the first synthesis and fixed
-at RTL freeze (runs/).
+the left arm 140 x 112 um. S is recomputed from each synthesis and fixed at
+RTL freeze; R02 (runs/) gives 13,470 um2 of cells and S = 299.7 um.
 
 Two banks cannot stack in the bottom arm (2 x 84 um is its whole height), and
 eight in one row need about 350 um. So the banks go in pairs that face a

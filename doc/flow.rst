@@ -1,0 +1,230 @@
+Flow
+====
+
+The flow takes the RTL through synthesis, the floorplan and placement with
+the scripts in flow/, the constraints in sdc/ and the tool calls in tools/,
+driven by the Makefile. Tool versions and which tool runs each step are in
+tools/README.rst.
+
+
+Running it
+----------
+
+::
+
+  make                     synthesis, floorplan, placement and picture
+  make synth               netlist in build/flow/synth/acu.v
+  make floorplan           build/flow/floorplan/acu.odb and acu.def
+  make place               scan swap, global and detailed placement,
+                           build/flow/place/acu.odb and acu.def
+  make picture             build/flow/place/acu.png
+  make ci-flow             the above through placement, then the checks
+                           that stop a landing (see below)
+  make check-floorplan     floorplan and scan targets on the placed DEF
+  make check-floorplan-faults, check-sdc-faults, check-layout-faults
+                           the checks run on broken copies and must fail
+
+LANES_PER_REQ=8 on the make command line builds the 8-lane variant in
+build/flow/lanes8/. Every run uses 8 threads and gives the same netlist and
+DEF byte for byte. A stage is redone when the content of its inputs or
+settings changes: it depends on a stamp in build/flow/stamps/ that is
+rewritten only when the hash of those inputs changes.
+
+
+Outline
+-------
+
+The outline is an L: a square of side S less a notch at the top right, S/2
+wide and 0.4 S tall. The die is that polygon (the placer and OpenROAD both
+take an L-shaped die), and the core is the same L inset by 1.08 um, four rows.
+Rows, taps and the power grid exist only inside the L, so the notch needs no
+blockages. Whether the router also keeps out of the notch has not been seen
+yet, since routing is a later stage.
+
+S is derived in flow/floorplan.tcl from the synthesized netlist. The core of
+the L is
+
+::
+
+  A(S) = (S - 2m)(0.6 S - 2m) + (0.5 S - 2m)(0.4 S),   m = 1.08 um
+
+and S is the smallest multiple of 2.7 um with (cells + macros) / A(S) at or
+below 53%. The step of 2.7 um keeps both notch edges on whole rows (0.27 um)
+and sites (0.054 um). S is never below 280.8 um, the least side that holds
+the corridor and three bank pairs (20 + 3 x 85 + 2 halos + margin). For the
+first estimate (10,000 um2 of cells and 23,470 um2 of macros) this gives
+S = 286.2 um, a little above the 280 um of 0.8 S2 because the core margin
+takes about 1,200 um2. The RTL as synthesized now gives S = 294.3 um (see
+the results below). To freeze S at RTL freeze, set DIE_SIDE in the make
+command or in flow/settings.mk.
+
+
+Macros
+------
+
+Both memories have their pins on the west edge on M4. In each pair the left
+macro is mirrored (MY), so both pin edges face the shared channel.
+
+::
+
+  banks 0 to 5     three pairs in the bottom arm, y = 54, from x = 20, each
+                   pair 33.25 + 18.5 + 33.25 = 85 um, pairs 1 um apart, so
+                   the row ends at x = 277
+  banks 6 and 7    one pair at the top left of the left arm, x = 20, top
+                   edge one halo below the core edge
+  pending table    g_macro[0] and [1] from x = 106, g_macro[2] and [3] from
+                   x = 150, y = 10.8, 16 um channels, in the lower strip
+
+Bank 2p is the left (mirrored) member of pair p and bank 2p + 1 the right.
+Bottom edges are multiples of 2.16 um, which is a whole number of rows and
+puts the M4 pins on their tracks; x is on the site grid. Every macro has a
+1 um halo, and tapcell cuts the rows one halo away. Macros are found by
+master and name (g_bank[N], u_pending ... g_macro[K]), so the floorplan stops
+with an error if synthesis renames them.
+
+
+Pins
+----
+
+::
+
+  bottom           l1_req_* then l1_ret_*, split around clk_sm, which sits
+                   at x = S/2; M5 and M7
+  notch, vertical  cp_valid, cp_ready, cp_op, cp_warp, cp_beat,
+                   cp_wait_count from the inner corner up, then lanes 0 to 7,
+                   each lane_valid, gaddr, saddr, size, srcsize; M4 and M6
+  notch, horizontal  LSU slots 0 to 7 in bank order, slot 0 at the inner
+                   corner (x = S/2). Each slot: valid, write, half, row[7:0],
+                   ready, rvalid, wmask, wdata, rdata; M5 and M7
+  left             scan_in/scan_out pairs at the top, rel_valid beside the
+                   tracker (around y = 0.6 S), the AHB slave with clk_fab and
+                   fab_rst_n, then sm_rst_n, tclk0 to tclk2, test_mode and
+                   scan_en; M4 and M6
+
+Pins alternate between the two layers of their edge, two tracks apart on
+each layer. The LSU edge holds 2,280 pins: 1,302 on M5 and 978 on M7 at
+S = 294.3 um. The pin order of both notch edges is written by the floorplan
+to build/flow/floorplan/handoff/notch_pins.csv with the columns edge, order,
+pin, layer, x, y (um, pin centre). Order counts from the inner corner.
+
+
+Power grid
+----------
+
+::
+
+  M1, M2      rails on every row, 0.018 um
+  M5          0.12 um straps, 5.4 um pitch, over cells and macros; they cross
+              the macros' M4 supply pins, joined by a macro grid (M4 to M5)
+  M6          0.288 um straps, 5.4 um pitch
+  M7          0.544 um straps, 10.8 um pitch
+  M8, M9      1.6 um straps under the bumps, three under each pad
+
+VDD bumps sit at (25 + 50 i, 25 + 50 j) um and VSS bumps 25 um further in x
+and y, each a 20 um pad. A bump is kept if its whole pad lies in the L. The
+M8 and M9 straps of each rail run under the pad centre and 6.67 um either
+side of it. Vias use a cut pitch of 0.078 um from M6 to M7 and 0.114 um from
+M8 to M9, since the default via arrays there break the kit's spacing rules.
+The M9 straps are the design's supply pins. The floorplan writes
+build/flow/floorplan/handoff/bumps.csv (rail, x, y of each pad centre) and
+feed_points.csv (rail, layer, x, y of the three M9 strap points under each
+pad), from which the sign-off configuration can take its power sources.
+Place sets the M8 and M9 resistance (8.4e-3 and 8.9e-3 per um), which the
+platform leaves at 0.
+
+
+Constraints
+-----------
+
+sdc/acu_func.sdc, acu_shift.sdc and acu_capture.sdc each source
+acu_environment.sdc (drivers, loads and derates, the same in every mode) and
+the sign-off helper for the port budgets. The numbers below are the ones the
+specification can state for the test modes.
+
+::
+
+  mode      clocks                           case analysis
+  func      clk_sm 1000, clk_fab 2000        test_mode 0, scan_en 0,
+                                             tclk0 to tclk2 held at 0
+  shift     tclk0, tclk1, tclk2, 10000,      test_mode 1, scan_en 1,
+            rising at 0, 3333, 6667          clk_sm and clk_fab held at 0
+  capture   tclk0, 10000                     test_mode 1, scan_en 0,
+                                             clk_sm, clk_fab, tclk1, tclk2
+                                             held at 0
+
+::
+
+  ports                    func                      shift and capture
+  scan_in[16g+k],          500 ps in and out,        2000 ps in and out against
+  scan_out[16g+k]          against clk_sm            tclk<g> in shift, tclk0
+                                                     in capture
+  cp_, lsu_, l1_, rel_,    the specification's       2000 ps in and out against
+  ahb_                     budgets                   tclk0
+  sm_rst_n, fab_rst_n      0 ps against their clock, 2000 ps in against tclk0
+                           max_delay of one period
+                           of their clock with
+                           -ignore_clock_latency,
+                           no hold
+
+Minimum delays are 0 everywhere. Both clock domains are crossed only through
+synchronizers, so each direction has set_max_delay -ignore_clock_latency
+1000 and set_false_path -hold, and there are no clock groups.
+
+The flow must source acu_func.sdc again after the clock tree is built, with
+set ::clock_tree_built 1 before it, so that the budgets count from the mean
+clock arrival at the port registers.
+
+The test modes are written for the clock muxes that the scan step puts at
+the clock roots. Until then the test clocks reach no flop and the functional
+clocks are held at 0, so shift and capture time no flop yet. make ci-flow
+therefore times the functional mode only, and reads the two test SDC files
+for unmatched objects.
+
+
+Scan swap
+---------
+
+flow/scan_swap.tcl runs at the start of placement. Every DFFHQN and DFFLQN
+becomes SDFHx1 or SDFLx1 of the same threshold voltage, with D, CLK and QN
+kept, SE on the scan_en net and SI on a tie-low. One TIELO serves 32 flops
+(SCAN_TIE_FANOUT); the tie nets are dont_touch until the chains are stitched,
+because repair would otherwise give every SI pin a tie cell of its own (one
+per flop, about 1,700 um2). The reset synchronizers' DFFASRHQNx1 flops stay
+as they are, and the ICGs stay ICGs. repair_design runs with -case_ports so
+that scan_en and test_mode, which are under case analysis, get buffer trees.
+
+
+Checks
+------
+
+make ci-flow fails on:
+  - any warning while reading each mode's SDC on the placed design, and
+    any query in it that finds nothing, with -quiet or without
+  - anything that check_setup -verbose reports in functional mode
+    (unconstrained endpoints, missing port delays, unclocked flops, loops)
+  - a macro that is not fixed, leaves the L, is off the manufacturing grid,
+    lacks its halo or lies in another macro's halo, and check_placement
+  - an open supply pin, or a grid that check_power_grid finds split
+It leaves build/flow/place/acu.def for
+  signoff run signoff/acu.toml --early build/flow/place/acu.def
+
+tests/check_floorplan.tcl holds the placed DEF and flow/settings.mk to:
+utilization at the start within 2 points of 53%, the L outline, 1 um halos
+with nothing inside them, each port prefix on its edge (clk_sm near the
+middle of the bottom), bank and pending-table pairs facing their channels,
+banks 0 to 5 in the bottom arm and 6 and 7 in the left arm with the corridor
+free, signals on M1 to M7, and 48 chains with 16 to a group, each within 5%
+of the longest. Until the chains are stitched the chain item fails with
+"not stitched". make check-floorplan passes only when every failing item
+is listed in signoff/pending under floorplan_ITEM, and every such row still
+fails.
+The cases in tests/cases/floorplan/ (a bank that lost its mirror, a macro
+without a halo, a copy pin on the wrong edge, signals allowed on M9) must
+each fail the named item. Those in tests/cases/sdc/ (a port that does not
+exist, a -quiet query that finds nothing) must fail the SDC check, and those
+in tests/cases/layout/ (a bank moved into the notch, a flop without VDD) the
+layout checks of ci-flow.
+
+The chain item follows each chain from scan_in[i] through buffers,
+inverters and lockup latches to scan_out[i]. It does not yet check that a
+chain's flops sit on its group's test clock, which needs the clock muxes.
