@@ -187,8 +187,11 @@ module acu_return #(
     reg  [TAGS-1:0]  local_pending;
     reg  [TAG_W-1:0] local_tag;
     reg              new_valid;
-    reg  [TAG_W-1:0] new_tag;
+    reg [GROUPS-1:0] new_group;
+    reg  [15:0]      new_index;
     reg              new_half;
+    reg              found_low;
+    reg              found_high;
     wire             local_take;
 
     always @(posedge clk) begin
@@ -199,15 +202,29 @@ module acu_return #(
         end
     end
 
+    // The tag is held as a group of 16 and an index in it, each one hot,
+    // which makes the lookup a shallow and-or and the claim a local and.
     always @(posedge clk) begin
-        if (accept) begin
-            new_tag <= l1_ret_tag;
-            new_half <= l1_ret_half;
+        for (i = 0; i < GROUPS; i = i + 1) begin
+            new_group[i] <= (l1_ret_tag[TAG_W-1:4] == i[GROUP_W-1:0]);
+        end
+        for (i = 0; i < 16; i = i + 1) begin
+            new_index[i] <= (l1_ret_tag[3:0] == i[3:0]);
+        end
+        new_half <= l1_ret_half;
+    end
+
+    always @(*) begin
+        found_low = 1'b0;
+        found_high = 1'b0;
+        for (i = 0; i < GROUPS; i = i + 1) begin
+            found_low = found_low | (new_group[i] & |(new_index & outstanding_low[i*16 +: 16]));
+            found_high = found_high | (new_group[i] & |(new_index & outstanding_high[i*16 +: 16]));
         end
     end
 
-    assign new_keep = new_half ? outstanding_high[new_tag] : outstanding_low[new_tag];
-    assign new_final = ~(new_half ? outstanding_low[new_tag] : outstanding_high[new_tag]);
+    assign new_keep = new_half ? found_high : found_low;
+    assign new_final = ~(new_half ? found_low : found_high);
 
     // beat stage state, defined below
     reg              beat_busy;
@@ -222,7 +239,7 @@ module acu_return #(
             wire take_hit;
 
             assign issue_hit = issue_valid & (issue_tag == tag);
-            assign clear_hit = new_valid & (new_tag == tag);
+            assign clear_hit = new_valid & new_group[tag / 16] & new_index[tag % 16];
             assign take_hit = local_take & (local_tag == tag);
 
             always @(posedge clk) begin
