@@ -82,13 +82,26 @@ the warp is, so groups retire in order, and a wait of N releases when at most N
 committed groups remain.
 
 The counters are 9 bits: a group holds at most one charge for each of the
-256 tags, two copy tokens, and the row writes that sit in the return unit's
-stages and the banks' one-entry queues, fewer than 64, so under 512.
+256 tags, two copy tokens, and the row writes waiting at the banks (eight row
+registers in the return unit and the slices' two-row queues, 24 rows) or in
+the return unit's stages, fewer than 64 in all, so under 512.
 
 Completion events from the eight slices are registered, the counters update in
 one cycle with every delta of that cycle, and the release is judged from the
 updated counts and registered, so a release comes at most four cycles after
 the write that allows it.
+
+Return unit and banks
+~~~~~~~~~~~~~~~~~~~~~
+
+A returned beat is checked against the in-flight halves of its tag in the
+cycle after it is accepted, the pending-table row is read, the next stage
+extracts, zero-fills and places each lane's chunk in its 32-byte row, and the
+stage after that merges each bank's row. Every signal between the return unit
+and a slice runs from a flop to a flop, because banks 6 and 7 are about
+250 um away: a slice grants a row a cycle ahead from its own registers, the
+return unit sends a row to a bank only in a granted cycle, and the slice keeps
+up to two rows, so that a bank still takes one whole row every cycle.
 
 Memories
 --------
