@@ -37,12 +37,17 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff sdc/acu_func.sdc
 
-# An ICG whose enable is constant would otherwise be dropped.
-set clock_gates {}
+# An ICG whose enable is constant would otherwise be dropped, and the reset
+# synchronizers' test-mode bypass must stay apart from the logic it feeds.
+set kept_cells {}
 foreach cell [get_cells -hierarchical *] {
-    if {[get_property $cell ref_name] eq "ICGx1_ASAP7_75t_R"} { lappend clock_gates $cell }
+    set ref [get_property $cell ref_name]
+    if {$ref eq "ICGx1_ASAP7_75t_R"} { lappend kept_cells $cell }
+    if {[regexp {^(AO22x1|INVx1)_ASAP7_75t_R$} $ref] && [string match *u_bypass_* [get_full_name $cell]]} {
+        lappend kept_cells $cell
+    }
 }
-set_dont_touch $clock_gates
+set_dont_touch $kept_cells
 
 # The stages beside the netlist guide the equivalence check.
 set stages [file join [file dirname $netlist] stages]
