@@ -37,9 +37,35 @@ module acu_reset_sync (
         end
     end
 
-    // Written as AND-OR so that case analysis on test_mode cuts the path
-    // from rst_n in functional mode.
-    assign rst = (test_mode & ~rst_n) | (~test_mode & ~release_stage2);
-    assign rst_port = (test_mode & ~rst_n) | (~test_mode & ~port_stage2);
+    // The test-mode bypass is built from kit cells that synthesis keeps, so
+    // that case analysis on test_mode cuts the path from rst_n in functional
+    // mode. Merged into the port gating, it was timed as a path from the pin.
+    wire test_mode_n;
+    wire release_n;
+    wire port_release_n;
+
+    INVx1_ASAP7_75t_R u_bypass_inv (
+        .A (test_mode),
+        .Y (test_mode_n)
+    );
+
+    AO22x1_ASAP7_75t_R u_bypass_release (
+        .A1 (test_mode),
+        .A2 (rst_n),
+        .B1 (test_mode_n),
+        .B2 (release_stage2),
+        .Y  (release_n)
+    );
+
+    AO22x1_ASAP7_75t_R u_bypass_port (
+        .A1 (test_mode),
+        .A2 (rst_n),
+        .B1 (test_mode_n),
+        .B2 (port_stage2),
+        .Y  (port_release_n)
+    );
+
+    assign rst = ~release_n;
+    assign rst_port = ~port_release_n;
 
 endmodule

@@ -6,7 +6,8 @@ BENCH_SOURCES  := model/acu_ref.sv tb/acu_tb.sv
 BENCH_INCLUDES := tb/acu_tests.sv
 BENCH_DESIGN    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
                   model/macros/fakeram7_256x256.v model/macros/fakeregfile_128x64.v
-BENCH_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_CELLS    := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+                  asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 BENCH_SECONDS  := 40
 # the design's default LANES_PER_REQ, which the bench must be told
 BENCH_LANES     = $(shell sed -n 's/^ *parameter *LANES_PER_REQ *= *\([0-9]*\).*/\1/p' rtl/acu.v)
@@ -42,24 +43,24 @@ define bench_runs
 endef
 
 $(BENCH_DIR)/default/Vacu_tb: $(BENCH_SOURCES) $(BENCH_INCLUDES) $(BENCH_DESIGN) design.json
-	@test -f $(BENCH_CELLS) || { echo "bench: no cell models at $(BENCH_CELLS)"; exit 1; }
+	@for cells in $(BENCH_CELLS); do test -f $$cells || { echo "bench: no cell models at $$cells"; exit 1; }; done
 	@test -n '$(BENCH_LANES)' || { echo "bench: no LANES_PER_REQ default in rtl/acu.v"; exit 1; }
 	@mkdir -p $(@D)
-	$(BENCH_VERILATOR) +define+ACU_LANES_PER_REQ=$(BENCH_LANES) --Mdir $(@D) -o Vacu_tb -v $(BENCH_CELLS) \
+	$(BENCH_VERILATOR) +define+ACU_LANES_PER_REQ=$(BENCH_LANES) --Mdir $(@D) -o Vacu_tb $(addprefix -v ,$(BENCH_CELLS)) \
 	  $(BENCH_SOURCES) $(BENCH_DESIGN) > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
 
 # the bench's parameter reaches the design only in these builds
 $(BENCH_DIR)/lanes%/Vacu_tb: $(BENCH_SOURCES) $(BENCH_INCLUDES) $(BENCH_DESIGN) design.json
-	@test -f $(BENCH_CELLS) || { echo "bench: no cell models at $(BENCH_CELLS)"; exit 1; }
+	@for cells in $(BENCH_CELLS); do test -f $$cells || { echo "bench: no cell models at $$cells"; exit 1; }; done
 	@mkdir -p $(@D)
-	$(BENCH_VERILATOR) -GLANES_PER_REQ=$* +define+ACU_TB_PASS_LANES --Mdir $(@D) -o Vacu_tb -v $(BENCH_CELLS) \
+	$(BENCH_VERILATOR) -GLANES_PER_REQ=$* +define+ACU_TB_PASS_LANES --Mdir $(@D) -o Vacu_tb $(addprefix -v ,$(BENCH_CELLS)) \
 	  $(BENCH_SOURCES) $(BENCH_DESIGN) > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
 
 $(BENCH_DIR)/four_state.f: $(BENCH_SOURCES) $(BENCH_INCLUDES) $(BENCH_DESIGN) design.json
-	@test -f $(BENCH_CELLS) || { echo "bench: no cell models at $(BENCH_CELLS)"; exit 1; }
+	@for cells in $(BENCH_CELLS); do test -f $$cells || { echo "bench: no cell models at $$cells"; exit 1; }; done
 	@test -n '$(BENCH_LANES)' || { echo "bench: no LANES_PER_REQ default in rtl/acu.v"; exit 1; }
 	@mkdir -p $(@D)
-	printf '%s\n' +incdir+tb +incdir+model +define+ACU_LANES_PER_REQ=$(BENCH_LANES) "-v $(BENCH_CELLS)" \
+	printf '%s\n' +incdir+tb +incdir+model +define+ACU_LANES_PER_REQ=$(BENCH_LANES) $(foreach cells,$(BENCH_CELLS),"-v $(cells)") \
 	  $(BENCH_SOURCES) $(BENCH_DESIGN) > $@
 
 .PHONY: bench bench-four-state bench-lanes4 bench-lanes8
