@@ -6,7 +6,10 @@ EQUIV_BUDGET := 900
 EQUIV_TIMEOUT = timeout $$(( $(EQUIV_BUDGET) + 300 ))
 EQUIV_MACROS := 12
 EQUIV_CLOCKS := clk_sm clk_fab tclk0 tclk1 tclk2
-EQUIV_CONSTANTS := scan_en=0
+# The scan step's clock multiplexers pass the functional clocks with
+# test_mode low, and its chains end on the scan outputs, which the proof leaves out.
+EQUIV_CONSTANTS := scan_en=0 test_mode=0
+EQUIV_DROPPED := scan_out
 
 # eqcheck refuses paths through the build link, so it runs in the real folder.
 EQUIV_DIR ?= $(shell realpath -m build)/equiv/$(subst /,-,$(patsubst build/%,%,$(FLOW_DIR)))
@@ -30,9 +33,9 @@ equiv-inputs: $(PLACED_ODB)
 	done
 	@rm -rf $(EQUIV_PROOF) && mkdir -p $(EQUIV_PROOF)/in
 	$(TIMEOUT) $(SYNTH) ref --top acu $(addprefix --lib ,$(EQUIV_LIBS)) -G LANES_PER_REQ=$(LANES_PER_REQ) \
-	    --threads $(EQUIV_THREADS) --findings $(EQUIV_PROOF)/in/ref.findings -o $(EQUIV_PROOF)/in/ref.v \
+	    --threads $(EQUIV_THREADS) --findings $(EQUIV_PROOF)/in/ref.findings --remove-port $(EQUIV_DROPPED) -o $(EQUIV_PROOF)/in/ref.v \
 	    $(EQUIV_RTL) > $(EQUIV_PROOF)/ref.log 2>&1 || { tail -20 $(EQUIV_PROOF)/ref.log; exit 1; }
-	NETLIST_ODB=$(PLACED_ODB) NETLIST_VERILOG=$(EQUIV_PROOF)/in/placed.v $(TIMEOUT) $(call pnr_run,flow/netlist.tcl) \
+	NETLIST_ODB=$(PLACED_ODB) NETLIST_DROP_PORTS='$(EQUIV_DROPPED)*' NETLIST_VERILOG=$(EQUIV_PROOF)/in/placed.v $(TIMEOUT) $(call pnr_run,flow/netlist.tcl) \
 	    > $(EQUIV_PROOF)/netlist.log 2>&1 || { tail -20 $(EQUIV_PROOF)/netlist.log; exit 1; }
 	@test -s $(EQUIV_PROOF)/in/ref.v.boxes && test -s $(EQUIV_PROOF)/in/placed.v
 	python3 tools/equiv.py job --top acu $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --clock ,$(EQUIV_CLOCKS)) \
