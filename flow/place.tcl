@@ -22,6 +22,13 @@ global_placement {*}$timing_driven -density $::env(PLACE_DENSITY)
 write_db $out/global.odb
 write_def $out/global.def
 
+# scan chains and group clocks in placement order; the few new cells are
+# legalized with the rest
+set ::env(SCAN_MAP) $out/handoff/scan_chains.csv
+file mkdir $out/handoff
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_connect
+
 # repair and legalization
 # scan_en and test_mode are under case analysis, which repair leaves
 # unbuffered unless told; scan_en reaches every flop.

@@ -43,6 +43,13 @@ set_input_delay {*}$sm -max 500 [get_ports scan_in*]
 set_input_delay {*}$sm -min 0 [get_ports scan_in*]
 set_output_delay {*}$sm -max 500 [get_ports scan_out*]
 set_output_delay {*}$sm -min 0 [get_ports scan_out*]
+# With scan_en held low every scan flop takes D, so scan_in reaches no state:
+# the equivalence check proves the netlist equal, under scan_en = 0, to the
+# RTL, which reads no scan_in. scan_out is read by the tester only in shift.
+# The chains span the die, so their ends are timed for hold alone here.
+set_false_path -setup -from [get_ports scan_in*]
+# Same reason for the chain ends at the scan outputs.
+set_false_path -setup -to [get_ports scan_out*]
 
 # AHB-Lite slave
 set fab [at_mean_arrival clk_fab]
