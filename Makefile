@@ -41,9 +41,28 @@ FLOORPLAN_ODB := $(FLOW_DIR)/floorplan/acu.odb
 FLOORPLAN_DEF := $(FLOW_DIR)/floorplan/acu.def
 PLACED_ODB := $(FLOW_DIR)/place/acu.odb
 PLACED_DEF := $(FLOW_DIR)/place/acu.def
+CTS_ODB := $(FLOW_DIR)/cts/acu.odb
+CTS_DEF := $(FLOW_DIR)/cts/acu.def
+CTS_HOLD_BUFFERS := $(FLOW_DIR)/cts/reports/hold_buffers.txt
+ROUTE_ODB := $(FLOW_DIR)/route/acu.odb
+ROUTE_DEF := $(FLOW_DIR)/route/acu.def
+SCAN_MAP := $(FLOW_DIR)/place/handoff/scan_chains.csv
+SDC_SHIFT := sdc/acu_shift.sdc
+SDC_CAPTURE := sdc/acu_capture.sdc
 PICTURE_PNG := $(FLOW_DIR)/place/acu.png
 PICTURE_RESOLUTION ?= 0.25
 TIMEOUT := timeout 3600
+
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL_ODB := $(FINAL_DIR)/acu.odb
+FINAL_DEF := $(FINAL_DIR)/acu.def
+FINAL_NETLIST := $(FINAL_DIR)/acu.v
+FINAL_MAP := $(FINAL_DIR)/handoff/scan_chains.csv
+
+.PHONY: cts route final
+cts: $(CTS_ODB)
+route: $(ROUTE_ODB)
+final: $(FINAL_DEF)
 
 .PHONY: all synth floorplan place picture ci-flow check-floorplan check-floorplan-faults check-sdc-faults check-layout-faults clean FORCE
 all: synth floorplan place picture
@@ -69,6 +88,7 @@ FLOORPLAN_SETTINGS := PLATFORM_DIR CORE_UTILIZATION DIE_SIDE DIE_STEP CORE_MARGI
     MACRO_HALO MACRO_Y_GRID CORRIDOR_WIDTH BANK_ROW_Y BANK_CHANNEL REGFILE_X REGFILE_Y REGFILE_CHANNEL \
     TAP_CELL TAP_DISTANCE SIGNAL_LAYERS BUMP_PITCH BUMP_PAD
 PLACE_SETTINGS := PLATFORM_DIR THREADS SIGNAL_LAYERS CORE_MARGIN TAP_CELL PLACE_DONT_USE SCAN_TIE_FANOUT \
+    SCAN_CHAINS SCAN_GROUPS SCAN_STRIP NOTCH_HEIGHT \
     PLACE_DENSITY PLACE_TIMING_DRIVEN
 
 $(STAMPS)/synth: $(RTL_FILES) $(SDC_ALL) tools/synth.tcl tools/tools.mk FORCE
@@ -77,9 +97,22 @@ $(STAMPS)/synth: $(RTL_FILES) $(SDC_ALL) tools/synth.tcl tools/tools.mk FORCE
 $(STAMPS)/floorplan: $(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/setup.tcl tools/tools.mk FORCE
 	$(call stamp,$(FLOORPLAN_SETTINGS))
 
-$(STAMPS)/place: $(FLOORPLAN_ODB) $(SDC_ALL) flow/place.tcl flow/scan_swap.tcl flow/reports.tcl flow/setup.tcl \
+$(STAMPS)/place: $(FLOORPLAN_ODB) $(SDC_ALL) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/reports.tcl flow/setup.tcl \
     tools/tools.mk FORCE
 	$(call stamp,$(PLACE_SETTINGS))
+
+CTS_SETTINGS := PLATFORM_DIR THREADS SIGNAL_LAYERS PLACE_DONT_USE CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW \
+    CTS_MAX_SLEW CTS_CLUSTER_SIZE CLOCK_DELAY_CELL SETUP_MARGIN HOLD_MARGIN HOLD_CELLS CORE_MARGIN TAP_CELL
+ROUTE_SETTINGS := PLATFORM_DIR THREADS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE ROUTE_ADJUSTMENT SETUP_MARGIN \
+    HOLD_MARGIN HOLD_CELLS FILL_CELLS
+
+$(STAMPS)/cts: $(PLACED_ODB) $(SDC_ALL) flow/cts.tcl flow/clock_balance.tcl flow/modes.tcl flow/reports.tcl \
+    flow/scene_reports.tcl flow/setup.tcl tools/tools.mk FORCE
+	$(call stamp,$(CTS_SETTINGS))
+
+$(STAMPS)/route: $(CTS_ODB) $(SDC_ALL) flow/route.tcl flow/modes.tcl flow/scene_reports.tcl flow/setup.tcl \
+    tools/tools.mk FORCE
+	$(call stamp,$(ROUTE_SETTINGS))
 
 $(STAMPS)/picture: $(PLACED_DEF) flow/picture.tcl tools/tools.mk FORCE
 	$(call stamp,PICTURE_RESOLUTION)
@@ -98,6 +131,25 @@ $(PLACED_ODB) $(PLACED_DEF) &: $(STAMPS)/place
 	@mkdir -p $(@D)
 	STAGE_DIR=$(@D) $(TIMEOUT) $(call pnr_run,flow/place.tcl) > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
 	@cat $(@D)/reports/summary.txt
+
+$(CTS_ODB) $(CTS_DEF) $(CTS_HOLD_BUFFERS) &: $(STAMPS)/cts
+	@mkdir -p $(FLOW_DIR)/cts
+	STAGE_DIR=$(FLOW_DIR)/cts $(TIMEOUT) $(call pnr_run,flow/cts.tcl) > $(FLOW_DIR)/cts/cts.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/cts/cts.log; exit 1; }
+	@cat $(FLOW_DIR)/cts/reports/scenes.txt
+
+# detailed routing of the whole block takes over an hour
+$(ROUTE_ODB) $(ROUTE_DEF) &: $(STAMPS)/route
+	@mkdir -p $(FLOW_DIR)/route
+	STAGE_DIR=$(FLOW_DIR)/route timeout 14400 $(call pnr_run,flow/route.tcl) > $(FLOW_DIR)/route/route.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/route/route.log; exit 1; }
+	@cat $(FLOW_DIR)/route/reports/scenes.txt
+
+# the routed layout as handed off, with the chain-group map of the scan step
+$(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_MAP) &: $(ROUTE_ODB) $(ROUTE_DEF) $(SCAN_MAP)
+	@mkdir -p $(FINAL_DIR)/handoff
+	cp $(FLOW_DIR)/route/acu.odb $(FLOW_DIR)/route/acu.def $(FLOW_DIR)/route/acu.v $(FINAL_DIR)/
+	cp $(SCAN_MAP) $(FINAL_MAP)
 
 $(PICTURE_PNG): $(STAMPS)/picture
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ $(TIMEOUT) $(call view_run,flow/picture.tcl) > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
@@ -183,8 +235,21 @@ clean:
 
 FORCE:
 
+# Sign-off of the whole block from a clean checkout: every stage to GDS, the
+# command in both workload variants, one at a time, and the project's own
+# scripts. Each part runs even when an earlier one fails; the target fails
+# if any did.
+SIGNOFF_OWN := scan-shift four-state-reset check-targets
+signoff: final gds
+	@status=0; \
+	signoff run signoff/acu.toml --out build/signoff/acu-func || status=1; \
+	signoff run signoff/acu.toml -D variant=shift --out build/signoff/acu-shift || status=1; \
+	for target in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	exit $$status
+.PHONY: signoff
+
 # integration: the README's test command
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	signoff run signoff/acu.toml --only $(CI_CHECKS) --out build/ci/function
 	$(MAKE) ci-flow
@@ -195,3 +260,12 @@ ci:
 
 # equivalence of the placed netlist, after the flow variables it reads
 -include tools/equiv.mk
+
+# simulations of the final netlist
+-include tests/sim.mk
+
+# GDS and the hand-off views
+-include flow/handoff.mk
+
+# targets that the sign-off command does not measure
+-include tests/targets.mk

@@ -199,8 +199,8 @@ In shift and capture the tester drives and samples every port against a test
 clock, and we give each port 2 ns of outside delay each way, a fifth of the
 10 ns period: ``scan_in`` and ``scan_out`` of chain group g against
 ``tclk<g>`` in shift and against ``tclk0`` in capture, and every functional
-port against ``tclk0``. In functional mode the idle chain ends are held to
-500 ps against clk_sm.
+port against ``tclk0``. In functional mode the idle chain ends have 500 ps
+against clk_sm, timed for hold (see Scan).
 
 Floorplan
 ---------
@@ -275,14 +275,64 @@ Both are judged by the sign-off command.
 Scan
 ----
 
-About 20,000 flops go in 48 chains, 16 in each of three chain groups, so a
-chain holds about 417 flops and a shift takes 417 test clocks (4.2 us). Each
-chain is within 5% of the longest. The scan step swaps the flops for scan
-flops after the floorplan, gives whole clock-gate domains to groups by region
-after a first global placement (so that each group's tree is compact), inserts
-the group clock multiplexers, and stitches each group's chains in placement
-order. SDFHx1 has only QN, so the chains invert between flops. The clk_fab
-flops join a clk_sm chain of the same group behind a lockup latch; in shift
-both trees hang from the group's test clock, so the clk_fab tree is built to
-the insertion delay of its group's clk_sm tree. The chain-group map is a
-hand-off file.
+The synthesized netlist has 23,534 flops (R03), so 48 chains, 16 to a group,
+hold 490 or 491 flops each and a shift takes 491 test clocks (4.9 us). The
+scan step runs in three parts:
+
+* After the floorplan every DFFHQN becomes an SDFHx1 of the same threshold
+  voltage, its SI on a tie until stitching. The reset synchronizers' eight
+  asynchronous-reset flops have no scan twin and stay out of the chains.
+* After the first global placement each clock-gate domain (a gate and all its
+  registers) and each ungated register is placed along the L by its mean
+  location: down the left arm from its top, then along the bottom arm from its
+  left end. The domains are cut into three groups of equal flop count, and
+  single flops next to each cut even the groups out exactly (7,845, 7,844 and
+  7,845). The 227 clk_fab flops all join the group that holds most of them
+  (group 1).
+* Each group is cut along the L into 16 chains of equal length. A chain runs
+  to and fro across the L in strips of 5.4 um, so that most hops are a few
+  microns. It ends at the side nearer the scan pins, and never on a
+  synchronizer's first stage. The clk_fab flops close the chain that runs
+  nearest to them, behind a DLLx1 lockup latch that the last clk_sm flop's
+  clock opens while low.
+
+SDFHx1 has only QN, so each hop inverts. The map of every chain, its group and
+its elements in order (``scan_chains.csv``) is a hand-off file.
+
+Each group has a clock multiplexer for each functional clock that it holds,
+four in all, built from AO22 cells beside the test clock pins on the left
+edge. ``test_mode`` selects the functional clock or the group's test clock,
+and for groups 1 and 2 a first AO22 selects ``tclk<g>`` with ``scan_en`` high
+and ``tclk0`` with it low. The multiplexers are dont_touch, and only clk_sm,
+which the tree buffers, comes from afar (its pin is at the bottom).
+
+With ``scan_en`` low every scan flop takes D, so in functional mode the chain
+ends carry no function: ``scan_in`` reaches only SI pins, and ``scan_out`` is
+read by the tester in shift alone. Their functional budget (500 ps) is kept
+for hold, and setup from ``scan_in`` and to ``scan_out`` is a false path in
+that mode. Hops inside a chain are timed in every mode.
+
+Clock trees
+-----------
+
+The trees are built once, in functional mode, from clk_sm and clk_fab through
+the group multiplexers, so the three clk_sm group trees are balanced as one
+clock. The skew of clk_sm and the skew of each shift group then come from the
+same tree, which is built to 50 ps (the builder keeps the rest of the 80 ps
+for legalizing and routing). The memories' clock pins leave the roots while
+the tree is built. Each is then driven by a buffer of its own, fed from the
+net ahead of the nearest leaf buffer of its group, so a memory is clocked
+with the registers around it rather than on a macro tree of its own.
+
+The clk_fab tree is about 230 ps deep against about 600 ps for clk_sm. In
+shift both hang from the group's test clock, so buffers on the test input of
+the clk_fab multiplexer bring the clk_fab flops to the mean arrival of their
+group's clk_sm flops (DR-8). They add nothing to clk_fab in functional mode.
+``scan_en`` reaches every flop through a buffer tree made by the repair step.
+
+Every input port holds its budget from the mean clock arrival at its
+registers with a minimum delay of zero. With 5% OCV on a latency of 350 to
+600 ps and the tree's skew, an input register needs about 50 to 90 ps of hold
+delay, so the repair step puts hold buffers (HB1xp67 to HB3xp67, freed for
+this step alone) on most of the 3,400 functional inputs. They stay within the
+10% of cell area that the specification allows.

@@ -9,15 +9,22 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram7_256x256.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 
-if {![info exists skip_liberty]} {
+# cell and macro views of one corner (SS, TT or FF); the macros have one view.
+# The kit's release of each group is named, since some corners hold two.
+proc corner_libraries {corner} {
+    global lib_dir
+    set files {}
     foreach vt {RVT LVT SLVT} {
-        foreach group {INVBUF SIMPLE AO OA} {
-            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+        foreach {group release} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+            lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
         }
-        read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
-    read_liberty $lib_dir/fakeram7_256x256.lib
-    read_liberty $lib_dir/fakeregfile_128x64.lib
+    lappend files $lib_dir/fakeram7_256x256.lib $lib_dir/fakeregfile_128x64.lib
+}
+
+if {![info exists skip_liberty]} {
+    foreach file [corner_libraries SS] { read_liberty $file }
 }
 
 proc microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }

@@ -261,38 +261,50 @@ proc pin_edge {inst} {
     return none
 }
 
-# Follows one chain from its scan input through buffers, inverters and
-# lockup latches, flop by flop, to its scan output. -1 if it ends elsewhere.
-proc chain_length {block chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set flops 0
+# Follows one chain from its scan input, flop by flop, to its scan output.
+# From each net the next element is the first SI pin or scan output found
+# through buffers, inverters and lockup latches, since a flop's QN also feeds
+# its logic. -1 if the chain ends elsewhere.
+proc next_scan_pin {net chain} {
+    set queue [list $net]
     set seen {}
-    while {$net ne "NULL"} {
-        if {[dict exists $seen [$net getName]]} { return -1 }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
-        set next NULL
         foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq "scan_out\[$chain\]"} { return $flops }
+            if {[$bterm getName] eq "scan_out\[$chain\]"} { return out }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set pin [[$iterm getMTerm] getName]
-            if {[string match SDF* $master] && $pin eq "SI"} {
-                incr flops
-                set next [[$inst findITerm QN] getNet]
-                break
-            }
-            if {[regexp {^(BUF|HB|INV|DLL|DHL)} $master] && $pin in {A D}} {
-                set output [lindex [lmap out [$inst getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0]
-                set next [$output getNet]
-                break
+            if {[regexp {^(BUF|HB|INV|DLL|DHL)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A D}} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+                }
             }
         }
-        set net $next
     }
-    return -1
+    return none
+}
+
+proc chain_length {block chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops 0
+    set visited {}
+    while {1} {
+        set next [next_scan_pin $net $chain]
+        if {$next eq "out"} { return $flops }
+        if {$next eq "none" || [dict exists $visited [$next getName]]} { return -1 }
+        dict set visited [$next getName] 1
+        incr flops
+        set net [[$next findITerm QN] getNet]
+        if {$net eq "NULL"} { return -1 }
+    }
 }
 
 set skip_liberty 1
