@@ -228,3 +228,93 @@ layout checks of ci-flow.
 The chain item follows each chain from scan_in[i] through buffers,
 inverters and lockup latches to scan_out[i]. It does not yet check that a
 chain's flops sit on its group's test clock, which needs the clock muxes.
+
+
+GDS and hand-off views
+----------------------
+
+The last two targets turn the final layout (build/flow/final/acu.odb and
+acu.def) into what the chip team takes over:
+
+::
+
+  make gds                 build/flow/final/acu.gds
+  make handoff             build/handoff/, every view checked
+  make check-gds-faults, check-handoff-faults
+                           the merge and the view check on broken copies
+
+The GDS is merged by KLayout (flow/gds.py) from the final DEF and the
+kit's cell layouts of all three threshold voltages, with the layer map of
+the platform's asap7.lyt. Cells stay instances, and every via is an
+instance of a via cell. The script hands the reader each LEF by its full
+path, because the .lyt names the technology LEF relative to the DEF's
+folder, and a DEF read from anywhere else loses every via of that LEF with
+nothing but a warning. The kit has no layout for the fakeram and
+fakeregfile macros, so they stay empty cells, as GDS_ALLOW_EMPTY = fake.*
+in flow/handoff.mk allows. The stock flow's fakeram.* would stop on the
+register files. Any other cell without a layout stops the merge.
+
+Before it writes the file, gds.py counts in the DEF text the instances of
+each master, the vias of each name (a DO ... BY array counts every copy)
+and the wire segments and patches, and compares them with the merged
+layout. Any difference stops the merge, and so does a written file that
+does not read back with the same instances. The GDS is written without
+timestamps, so the same DEF gives the same file.
+
+The hand-off folder holds:
+
+=================== ==========================================================
+File                Contents
+=================== ==========================================================
+acu.gds             copy of build/flow/final/acu.gds
+acu.lef             abstract from write_abstract_lef: signal pins on M4 to M7,
+                    VDD and VSS on the M9 straps, obstructions grown from the
+                    block's own shapes
+acu.v               final netlist without taps, fillers and decaps
+acu_ss.lib,         timing model of the functional mode at SS, TT and FF, on
+acu_tt.lib,         extracted parasitics and propagated clocks
+acu_ff.lib
+acu_ss.spef,        parasitics from extract_parasitics with the platform's
+acu_ff.spef         rcx_patterns.rules
+acu_func.sdc,       each mode's constraints as written by write_sdc after
+acu_shift.sdc,      reading them on the layout with propagated clocks, so
+acu_capture.sdc     every port budget names its reference register
+notch_pins.csv      pin order of both notch edges, from the floorplan
+scan_chains.csv     chain-group map, from the scan step
+=================== ==========================================================
+
+Each corner runs in a session of its own (flow/handoff_timing.tcl). It
+reads the Liberty of that corner only, under the names of the slow files
+that flow/setup.tcl reads, extracts, writes the SPEF, reads it back and
+writes the model. With two corners loaded, a fast model takes the slow
+clock-to-output times, which hides hold misses at the top. The models are
+written from a copy of the constraints without set_driving_cell, since the
+model would otherwise count the clock port's driver into every arc. The
+memories have a typical view only, used at every corner under the 10%
+derate of the constraints. The platform's extraction rules hold one
+corner, so acu_ss.spef and acu_ff.spef carry the same resistances and
+capacitances.
+
+LEF can only describe a rectangle, and the kit's technology LEF has no
+OVERLAP layer, so the abstract is the square of side S. The abstract
+obstructs the notch on every layer, and the top must cut it out of the
+block before it places the LSU address unit there.
+
+make handoff fails when a view is missing or empty, and checks the rest:
+the abstract and each model have exactly the netlist's ports, signal pins
+lie on M1 to M7, VDD and VSS are supply pins, each SPEF names acu and has
+nets, each SDC propagates every clock it creates, both tables have their
+headers and rows, and each written SDC reads back on the layout without a
+warning or a query that finds nothing (flow/check_sdc.tcl). The cases in
+tests/cases/gds/ (an undefined via, a master without a layout) must stop
+the merge on the named item, and those in tests/cases/handoff/ (an
+abstract without VDD, an empty model, a model short of one port, ideal
+clocks) must fail the view that they break.
+
+To try the targets before the final layout exists, we point them at copies
+of the placed design, with GDS_DEF, GDS_OUT, HANDOFF_ODB, HANDOFF_DIR,
+HANDOFF_WORK, HANDOFF_NOTCH_PINS and HANDOFF_SCAN_CHAINS on the make
+command line. Copies are needed because the placed files have a rule of
+their own, which make would otherwise run. An unrouted design also needs
+HANDOFF_EXTRACT_OPTIONS=-allow_connection_faults, since extraction stops on
+every open net.

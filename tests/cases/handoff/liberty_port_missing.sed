@@ -1,0 +1,3 @@
+# view: acu_ss.lib
+# A slow-corner model without the last scan output.
+/^ *pin("scan_out\[47\]") {$/,/^    }$/d

@@ -1,0 +1,3 @@
+# view: acu_func.sdc
+# The functional constraints with ideal clocks.
+/^set_propagated_clock /d
