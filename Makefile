@@ -235,12 +235,23 @@ clean:
 
 FORCE:
 
+# The sign-off feed points follow the floorplan's bump map; the committed
+# file must equal what the floorplan gives.
+FEED_POINTS := signoff/acu.sources.toml
+.PHONY: feed-points check-feed-points
+feed-points: $(FLOORPLAN_ODB)
+	python3 flow/feed_points.py $(FLOW_DIR)/floorplan/handoff/feed_points.csv > $(FEED_POINTS)
+check-feed-points: $(FLOORPLAN_ODB)
+	@python3 flow/feed_points.py $(FLOW_DIR)/floorplan/handoff/feed_points.csv | cmp -s - $(FEED_POINTS) \
+	    && echo "PASS feed points: $(FEED_POINTS) follows the bump map" \
+	    || { echo "FAIL feed points: $(FEED_POINTS) differs from the floorplan's bump map (make feed-points)"; exit 1; }
+
 # Sign-off of the whole block from a clean checkout: every stage to GDS, the
 # command in both workload variants, one at a time, and the project's own
 # scripts. Each part runs even when an earlier one fails; the target fails
 # if any did.
 SIGNOFF_OWN := scan-shift four-state-reset check-targets
-signoff: final gds
+signoff: final gds check-feed-points
 	@status=0; \
 	signoff run signoff/acu.toml --out build/signoff/acu-func || status=1; \
 	signoff run signoff/acu.toml -D variant=shift --out build/signoff/acu-shift || status=1; \
