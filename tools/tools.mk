@@ -24,3 +24,7 @@ tool-versions:
 
 # four-state simulation: $(1) file list, $(2) top
 four_state_run = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps
+
+# four-state simulation of a gate-level netlist: the kit's cell models carry
+# zero-limit timing checks, which are left out. $(1) file list, $(2) top
+four_state_netlist_run = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify
