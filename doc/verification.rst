@@ -19,7 +19,7 @@ Command                   What it does
 ``make bench``            builds with Verilator in ``build/bench/default`` and
                           runs every line of ``tb/runs.txt``; fails when a run
                           fails or the runs take more than 40 s together
-``make bench-four-state``      the same runs in the four-state simulator; its command
+``make bench-four-state`` the same runs in the four-state simulator; its command
                           comes from ``four_state_run`` in ``tools/tools.mk``
 ``make bench-lanes4``     builds with ``LANES_PER_REQ`` = 4 (``-G`` on the bench
 ``make bench-lanes8``     top, passed on to the design) and runs
@@ -67,8 +67,10 @@ L1               takes every request, returns each requested half once after a
                  ``l1_req_ready`` low, and add beats for unallocated tags,
                  halves not asked for and repeated halves
 AHB master       one transfer at a time or back to back, with a default slave
-                 that keeps ``ahb_hready`` high when the ACU owns no data phase;
-                 it drops the next address phase after an ERROR's first cycle
+                 that keeps ``ahb_hready`` high when the ACU owns no data phase,
+                 and another slave that can hold it low for wait states of its
+                 own; it drops the next address phase after an ERROR's first
+                 cycle
 ================ ==============================================================
 
 The reference model
@@ -131,6 +133,11 @@ Checks in every run
 * Every transfer to a mapped register gets a zero-wait OKAY, and every other
   one the two-cycle ERROR with no effect. Registers read as written; counts and
   ``STATUS`` within the model's ranges.
+* A transfer that waits on the bus behind another slave's wait states is
+  performed once, when ``ahb_hready`` rises.
+* After a clk_fab reset inside a clk_sm reset, every count reads 0 and
+  ``STATUS`` reads bit 16 alone until the clk_sm domain leaves reset, because
+  the snapshot is cleared and nothing can refill it.
 * In the coalesced streams of ``workload`` and ``dr_progress``, each line goes
   out in as few requests as ``LANES_PER_REQ`` allows. The specification makes
   this a condition of throughput, and without it the beat figure would count
@@ -167,10 +174,12 @@ Run                Stimulus                                                     
                    tag in the first cycle after; traffic again, CTRL back to 3
 ``reset_fab``      random traffic; ``fab_rst_n`` low during a count read's      R2-4, R2-6, (c), (e),
                    data phase with a write queued behind it; a second reset     STATUS bit 16 after
-                   with a write presented during it and a read behind; a        the reset
-                   third with a ``REQ_LIMIT`` read presented during it and a
+                   with a write presented during it and a read behind; a        the reset, cleared
+                   third with a ``REQ_LIMIT`` read presented during it and a    snapshot
                    ``STATUS`` read taken at the first edge after it; copies
-                   go on throughout
+                   go on throughout; at the end, idle, a clk_fab reset inside
+                   a clk_sm reset and every count and ``STATUS`` read before
+                   the clk_sm reset ends
 ``dr_groups``      waits with nothing outstanding, empty groups, copies with    DR-1, DR-3, R2-1, R2-5,
                    no valid lane; wait 1 after a slow group 0 and a fast group  (a), (d)
                    1; a fifth-group commit held with other warps queued
@@ -189,10 +198,10 @@ Run                Stimulus                                                     
                    rows, under 4-byte and 8-byte partial copies; one lane to
                    bank 2 under LSU writes, commit, commit, wait 1; the LSU
                    writing the low half of a row whose high half a 4-byte copy
-                   writes; a beat with 4-byte lanes on four rows of bank 4
-                   and eight LSU writes to the other bytes of those rows,
-                   each after a free bank cycle, starting 0 to 7 cycles
-                   after the beat; 8-byte coalesced copies as a
+                   writes; in each bank in turn, a beat with 4-byte lanes on
+                   four rows and eight LSU writes to the other bytes of
+                   those rows, each after a free bank cycle, starting 0 to 7
+                   cycles after the beat; 8-byte coalesced copies as a
                    stream, then 24 more held in the L1 (as many as the tags
                    take) and returned one beat a cycle
 ``lanes``          source sizes 0 to 16 over every size and size code 3;        lane rules, (d), junk
@@ -203,17 +212,20 @@ Run                Stimulus                                                     
                    flight and the L1 holding them, then 0 and 400
 ``registers``      reset values, RW masks, writes to read-only registers,       AHB-Lite slave, enables
                    every other ``hsize``, unaligned and unmapped addresses,
-                   IDLE, BUSY and a SEQ burst; ``COPY_EN`` 0 holding a wait
-                   off; ``COUNT_EN`` 0 freezing the counts; ``REQ_LIMIT`` 0
-                   and 511
+                   IDLE, BUSY and a SEQ burst; writes and reads queued
+                   behind 1 to 3 wait states of another slave; ``COPY_EN`` 0
+                   holding a wait off; ``COUNT_EN`` 0 freezing the counts;
+                   ``REQ_LIMIT`` 0 and 511
 ``warp_groups``    all 48 warps: three committed groups of one held line        every warp and group,
                    each and a wait 2, the lines let go one at a time with       waits 2, 1, 0 pending,
                    waits 1 and 0 in between, each release within 12 cycles      group sizes, local
-                   of its beat; then four groups a warp of 136 requests         requests on every tag
-                   each (32-lane copies, one line a lane), all issued before
-                   the first returns (L1 latency 200); then one locally
-                   completed copy for each tag, with the tags below it held
-                   in the L1 by another warp
+                   of its beat; then four groups a warp of 136 requests         requests and stale
+                   each and four of 72 (32-lane copies, one line a lane),       beats on every tag
+                   all issued before the first returns (L1 latency 200);
+                   then one locally completed copy for each tag, with the
+                   tags below it held in the L1 by another warp in
+                   two-half requests; then a beat of each half on every tag
+                   with nothing outstanding
 ``random``         10 random warps; copies of every size, random masks and      DR-2, every release
 (seeds 1, 2)       source sizes, coalesced, scattered, one-line and shared      bound, all of the above
                    global addresses and overlapping shared rows; commits,       at random
@@ -233,20 +245,23 @@ Where requests meet
 Case from the specification                            Run
 ====================================================== =========================================
 LSU and copy write on one bank in one cycle            ``workload``, ``dr_drain``, ``random``
-LSU write and partial copy write on one row            ``dr_progress`` (offsets 0 to 7)
+LSU write and partial copy write on one row            ``dr_progress`` (offsets 0 to 7,
+                                                       every bank)
 LSU and copy on the same bytes before the release      ``dr_progress``, ``random``
 LSU write, then an access on the next cycle            every run with LSU writes
 copy write waiting 32 cycles                           ``dr_progress``
 two lanes or two copies on the same bytes              ``lanes``, ``random``
-two copies with a released wait between them         ` `lanes``
+two copies with a released wait between them           ``lanes``
 commit with no copies, wait with nothing outstanding   ``dr_groups``
 wait while its copy is still in a warp buffer          ``dr_groups`` (DR-1)
 commit that would open a fifth group                   ``dr_groups``
 copy with no valid lane                                ``dr_groups``, ``lanes``
 lane or request with source size 0                     ``lanes``, ``random``
-beat for a tag with nothing outstanding                ``lanes``, ``reset_sm``, ``random``
+beat for a tag with nothing outstanding                ``lanes``, ``reset_sm``, ``random``,
+                                                       ``warp_groups`` (every tag, both halves)
 ``REQ_LIMIT`` written below the number in flight       ``lanes``
-count read while clk_sm is in reset                    ``reset_sm``
+count read while clk_sm is in reset                    ``reset_sm``, ``reset_fab`` (after a
+                                                       clk_fab reset)
 AHB address phase during the clk_fab reset             ``reset_fab`` (a write and a read)
 reset of one domain alone                              ``reset_sm``, ``reset_fab``
 ``scan_en`` or ``test_mode`` change                    ``shift_power`` (stimulus obeys the rule)
@@ -275,13 +290,78 @@ Group sizes and tags
 
 A group's outstanding work can be large, because every request of a copy
 counts until its beat has been written. ``warp_groups`` gives each of the 192
-groups (48 warps, four each) 136 requests in flight at once, so that the count
-passes 64 and 128 on the way up and again on the way down. The design takes
-the lowest free tag, which the ports do not show, so the run makes every tag
-the lowest free one in turn. With ``t`` lines held in the L1 by warp 1, warp 0
-sends one copy whose lanes all have source size 0 and waits for its release,
-and then warp 1 adds one more held line. These requests never reach the L1,
-so only the release and the zero data of each are checked.
+groups (48 warps, four each) first 136 requests in flight at once and later
+72. With 136 the count passes 64 and 128 on the way up and again on the way
+down. A fault in the count's upper bits can put it off by a constant on the
+way through 128 and take that back on the way through 64, which a group of
+72, draining through 64 alone, shows as an early release.
+
+The design takes the lowest free tag, which the ports do not show, so the run
+makes every tag the lowest free one in turn. With ``t`` lines held in the L1
+by warp 1, warp 0 sends one copy whose lanes all have source size 0 and waits
+for its release, and then warp 1 adds one more held line. These requests never
+reach the L1, so only the release and the zero data of each are checked. Each
+of warp 1's lines asks for both halves, which the L1 returns in random order,
+so requests end on their low half on some tags and on their high half on
+others. A beat of each half on every tag follows once nothing is outstanding,
+and each of them must be dropped.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures line and branch coverage of the RTL over the
+twelve runs together, and draws mutants (one bit of one operator, condition,
+constant or register changed) that some run must catch: 30 over all modules,
+of which 26 are needed, and 20 in control logic, of which 14 are needed. Both
+checks are part of ``make ci``.
+
+========================== ================== =====================
+Figure                     Value              Run
+========================== ================== =====================
+lines covered              100% (818 of 818)  ``build/cov/run4``
+branches covered           100% (344 of 344)  ``build/cov/run4``
+mutants, all modules       27 of 30           ``build/cov/mutants4``
+mutants, control logic     17 of 20           ``build/cov/mutants4``
+twelve runs, sign-off      11.7 s             ``build/cov/bench4``
+twelve runs, Verilator     13.6 s             ``make bench``
+twelve runs, four-state    34.9 s             ``make bench-four-state``
+========================== ================== =====================
+
+The run times were taken on a shared machine with other jobs running, so they
+are upper figures. ``warp_groups`` takes about 9 s of the 13.6 s.
+
+One piece of RTL is excluded from coverage in ``signoff/acu.toml``: the clamp
+that keeps a tracker group count from going below zero. Each event that
+lowers a count comes after the event that raised it (a copy's done after its
+token, a request's last beat after its issue, a row write's retirement after
+its beat), and a clk_sm reset clears the counters and every event register at
+the same edge, so no input reaches it. It was added for DR-4 as a guard.
+Before the exclusion, the run ``build/cov/run1`` measured 99.8% of lines and
+99.4% of branches. The one other point it missed was the AHB slave holding its
+state while another slave's data phase keeps ``ahb_hready`` low, which
+``registers`` now covers.
+
+The mutant draw depends only on the RTL's text, so it stayed the same while
+the bench changed. At the start (``build/cov/mutants1``) six of the 30
+survived. Three of them are now caught:
+
+* A bit of a tracker group count inverted in its borrow chain (warp 38,
+  group 3). The count jumped from 128 to 255 and came back on the way through
+  192, so a group of 136 requests completed on time. A group of 72 reaches
+  the faulty borrow at 64 directly and releases early, which
+  ``warp_groups`` now checks.
+* The return unit's record of an outstanding low half, never cleared for
+  tag 48. A two-half request then ends on its high half or never, and a
+  stale beat is taken as data. ``warp_groups`` now holds two-half requests
+  on every tag, writes each into bytes of its own, and sends a stale beat of
+  each half on every tag. The bytes must be the request's own: while the
+  held requests still shared theirs, a lost half left a value that the model
+  allowed, and mutant 21 (the same record of tag 239 reloaded in every cycle)
+  survived.
+* A bit of the snapshot's reset value inverted (``RELEASES`` bit 12). It
+  shows only until the next snapshot, which cannot come while the clk_sm
+  domain is in reset, so ``reset_fab`` reads every count there after a
+  clk_fab reset.
 
 Choices where the specification is open
 ----------------------------------------
@@ -334,19 +414,43 @@ Mutants that no port test reaches
 
 Some mutants change nothing that the specification defines at the ports, or
 only after far more cycles than a run can take. They are left as survivors.
+The last column gives the survivors of ``build/cov/mutants4`` that each row
+explains.
 
-====================================== ===================================================
-Mutant                                 Why no test catches it
-====================================== ===================================================
-clock-gate enable stuck at 1, or its   the gated flops load the value they would have
-test pin inverted in functional mode   kept, so only power changes
-SRAM select stuck at 1                 the macro is read while idle and the data is not
-                                       used, so only power changes
-regfile read enable stuck at 1         as above, for the pending table
-high bits of the 32-bit counts         RELEASES bit 12 needs 4,096 releases and the other
-(``COPIES`` to ``RELEASES``)           counts more events still, too many for a short run
-``lsu_rdata`` changing between reads   the data is defined only with ``lsu_rvalid`` high
-====================================== ===================================================
+====================================== ============================================= ============
+Mutant                                 Why no test catches it                        Survivors
+====================================== ============================================= ============
+clock-gate enable stuck at 1           the gated flops load the value they would     91
+                                       have kept, so only power changes
+clock-gate reset term stuck at 0       flops that a reset valid bit guards keep      94
+                                       their old value in reset; they are loaded
+                                       before they are used
+test pin of a bank's read-data gate    ``lsu_rdata`` follows the bank's read port    8
+inverted in functional mode            while ``lsu_rvalid`` is low (in the runs,
+                                       only in one cycle of the reset), and the
+                                       data is defined only with ``lsu_rvalid``
+                                       high
+SRAM select stuck at 1                 the macro is read while idle and the data is  9
+                                       not used, so only power changes
+regfile read enable stuck at 1         as above, for the pending table               13
+high bits of the 32-bit counts         ``RELEASES`` bit 12 needs 4,096 releases and  none in
+(``COPIES`` to ``RELEASES``)           the other counts more events still, too many  this draw
+                                       for a short run
+====================================== ============================================= ============
+
+For survivors 8, 9 and 13 a copy of the bench that prints every output in
+every cycle gave the same trace with and without the mutant in ``random``
+(seed 1) and ``workload``, apart from the one cycle of survivor 8 noted
+above.
+
+Survivor 96 (control logic) can be reached, and no run reaches it yet. It
+drops the stale-merge term from the bank slice's look-ahead of its next copy
+write (bank 5), so the slice grants the return unit one row too many when an
+LSU write lands on the row that the slice has just read for a merge. The
+extra row is lost only if the return unit has a row for that bank in that
+cycle while the slice's two entries stay full. ``dr_progress`` makes stale
+merges, but the return unit has no row waiting for the bank at those times.
 
 The mutant check's own equivalence proof is meant to set the power-only cases
-aside, and when it does not finish they count as survivors.
+aside. In these runs it stopped on an assertion in ``yosys-abc``, so they
+count as survivors.

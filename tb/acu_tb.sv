@@ -78,12 +78,14 @@ module acu_tb #(
   wire  [31:0]           ahb_hrdata;
   wire                   ahb_hresp;
 
-  // The bus gives HREADY from the slave that owns the data phase; with no
-  // data phase of ours, a default slave keeps it high.
+  // The bus gives HREADY from the slave that owns the data phase. Another
+  // slave on the bus may add wait states; with no data phase at all, a
+  // default slave keeps it high.
   logic                  ahb_phase_ours = 1'b0;
+  logic                  ahb_phase_other_busy = 1'b0;
   // The phase changes at the rising edge of clk_fab, so the bus hready
   // follows 10 ps later, away from the edge that samples it.
-  assign #0.01 ahb_hready = ahb_phase_ours ? ahb_hreadyout : 1'b1;
+  assign #0.01 ahb_hready = ahb_phase_ours ? ahb_hreadyout : !ahb_phase_other_busy;
 
 `ifdef ACU_TB_PASS_LANES
   acu #(.LANES_PER_REQ(LANES_PER_REQ)) dut (
@@ -614,6 +616,8 @@ module acu_tb #(
   bit          ahb_data_recorded = 1'b0;
   bit          ahb_cancel = 1'b0;
   int          ahb_accepted_rise[int];
+  int          ahb_other_waits[int];
+  int          ahb_other_left = 0;
 
   function automatic bit ahb_expect_error(ahb_item_t item);
     return item.sel && item.trans[1] && !model.mapped(item.address, item.size);
@@ -696,7 +700,7 @@ module acu_tb #(
       model.fab_reset_done(now);
     end
 
-    ready_bus = ahb_phase_ours ? (ahb_hreadyout === 1'b1) : 1'b1;
+    ready_bus = ahb_phase_ours ? (ahb_hreadyout === 1'b1) : !ahb_phase_other_busy;
 
     if (ahb_data_valid && ahb_phase_ours) begin
       if (ready_bus) begin
@@ -716,6 +720,8 @@ module acu_tb #(
     end else if (ahb_data_valid && ready_bus) begin
       ahb_results[ahb_data.id] = '{resp: 1'b0, rdata: '0, waits: 0};
       ahb_data_valid = 1'b0;
+    end else if (ahb_data_valid) begin
+      ahb_other_left--;
     end
 
     if (ahb_addr_valid && ready_bus && !ahb_cancel) begin
@@ -726,6 +732,7 @@ module acu_tb #(
       ahb_data_error = 1'b0;
       ahb_data_hit = 1'b0;
       ahb_data_recorded = in_reset;
+      ahb_other_left = ahb_other_waits.exists(ahb_addr.id) ? ahb_other_waits[ahb_addr.id] : 0;
       ahb_addr_valid = 1'b0;
     end
 
@@ -737,6 +744,7 @@ module acu_tb #(
 
   function automatic void fab_edge();
     ahb_phase_ours = ahb_data_valid && ahb_data.sel;
+    ahb_phase_other_busy = ahb_data_valid && !ahb_data.sel && ahb_other_left > 0;
     if (fab_rst_n === 1'b1 && fab_rise_edges < 1000)
       fab_rise_edges++;
     if (fab_rst_n !== 1'b1) begin

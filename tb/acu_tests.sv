@@ -172,6 +172,14 @@
       ahb_read(a, value);
   endtask
 
+  // a write to another slave on the bus, which adds wait states of its own
+  function automatic void ahb_other_slave(int waits);
+    int id = ahb_next_id++;
+    ahb_other_waits[id] = waits;
+    ahb_queue.push_back('{id: id, sel: 1'b0, write: 1'b1, address: 'h040, data: random_word(), size: 2, trans: 2,
+                          check: 1'b0});
+  endfunction
+
   task automatic start_bench();
     sm_rst_n = 1'b0;
     fab_rst_n = 1'b0;
@@ -635,6 +643,36 @@
     lsu_stop();
     all_rows(rows);
     readback(rows, 8'hff);
+
+    // A clk_fab reset inside a clk_sm reset clears the snapshot, and the
+    // clk_sm domain cannot refill it before it leaves reset, so every count
+    // reads 0 until then.
+    @(posedge clk_sm);
+    #(period_ns * 0.3);
+    assert_sm_reset();
+    cycles(4);
+    @(posedge clk_fab);
+    #(fab_period_ns * 0.3);
+    assert_fab_reset();
+    repeat (4) @(posedge clk_fab);
+    #(fab_period_ns * 0.3);
+    fab_rst_n = 1'b1;
+    while (fab_in_reset())
+      @(posedge clk_fab);
+    for (int a = REG_COPIES; a <= REG_RELEASES; a += 4) begin
+      ahb_read(a, value);
+      if (value !== 32'd0)
+        fail($sformatf("count at 0x%03h read %h after a clk_fab reset, with the clk_sm domain still in reset", a,
+                       value));
+    end
+    ahb_read(REG_STATUS, value);
+    if (value !== 32'h0001_0000)
+      fail($sformatf("STATUS read %h after a clk_fab reset, with the clk_sm domain still in reset", value));
+    @(posedge clk_sm);
+    #(period_ns * 0.3);
+    sm_rst_n = 1'b1;
+    while (sm_in_reset())
+      @(posedge clk_sm);
     check_counts();
   endtask
 
@@ -1110,7 +1148,7 @@
     int rows[$];
     int copy_rows[$];
     int beats_start;
-    watchdog_cycles = 6000;
+    watchdog_cycles = 12000;
     start_bench();
     l1_latency_min = 8;
     l1_latency_max = 8;
@@ -1189,36 +1227,38 @@
     lsu_hammer = 1'b0;
     wait_lsu_idle();
 
-    // 4-byte copies to bytes 0 to 3 of rows 8 to 11 in bank 4, and LSU
+    // 4-byte copies to bytes 0 to 3 of rows 8 to 11 in each bank, and LSU
     // writes to the other bytes of those rows from 0 to 7 cycles after the
     // copy's beat, with a free bank cycle before each
-    for (int offset = 0; offset < 8; offset++) begin
-      int start = l1_beats_accepted;
-      lanes_clear();
-      for (int i = 0; i < 4; i++)
-        lane_set(i, 48'h0000_3a00_0000 + 48'(offset) * 48'h80 + 48'(4 * i), 16'((8 + i) << 8 | 4 << 5), 0, 4);
-      push_copy(7);
-      push_commit(7);
-      push_wait(7, 0);
-      while (l1_beats_accepted == start)
-        @(posedge clk_sm);
-      cycles(offset);
-      for (int k = 0; k < 8; k++) begin
-        int target_row = 8 + (k + offset) % 4;
-        int target_half = k / 4;
-        lsu_queue[4].push_back('{write: 1'b1, row: target_row, half: target_half, data: random_data(),
-                                 mask: (target_half == 1) ? 16'hffff : 16'hfff0});
-        while (lsu_queue[4].size() > 0)
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int offset = 0; offset < 8; offset++) begin
+        int start = l1_beats_accepted;
+        lanes_clear();
+        for (int i = 0; i < 4; i++)
+          lane_set(i, 48'h0000_3a00_0000 + 48'(bank * 8 + offset) * 48'h80 + 48'(4 * i), 16'((8 + i) << 8 | bank << 5),
+                   0, 4);
+        push_copy(7);
+        push_commit(7);
+        push_wait(7, 0);
+        while (l1_beats_accepted == start)
           @(posedge clk_sm);
-        cycles(1 + (k + offset) % 2);
+        cycles(offset);
+        for (int k = 0; k < 8; k++) begin
+          int target_row = 8 + (k + offset) % 4;
+          int target_half = k / 4;
+          lsu_queue[bank].push_back('{write: 1'b1, row: target_row, half: target_half, data: random_data(),
+                                      mask: (target_half == 1) ? 16'hffff : 16'hfff0});
+          while (lsu_queue[bank].size() > 0)
+            @(posedge clk_sm);
+          cycles(1 + (k + offset) % 2);
+        end
+        wait_release(7, 100);
+        for (int r = 8; r < 12; r++)
+          for (int h = 0; h < 2; h++)
+            lsu_queue[bank].push_back('{write: 1'b0, row: r, half: h, data: '0, mask: '0});
+        wait_lsu_idle();
       end
-      wait_release(7, 100);
-      for (int r = 8; r < 12; r++)
-        for (int h = 0; h < 2; h++)
-          lsu_queue[4].push_back('{write: 1'b0, row: r, half: h, data: '0, mask: '0});
-      wait_lsu_idle();
-    end
-    readback(rows, 8'h16);
+    readback(rows, 8'hff);
 
     // 8-byte coalesced copies: a steady stream, then a burst of beats held
     // in the L1 and returned one a cycle, which must be taken at that rate
@@ -1439,17 +1479,31 @@
 
   // ====================================================================
   // every warp and group: pending waits 2, 1 and 0, group counts above
-  // 128, and locally completed requests on every tag
+  // 128 and between 64 and 128, locally completed requests on every tag,
+  // and stale beats on every tag
 
-  // one 16-byte lane on its own line, which the L1 keeps until let go
-  function automatic bit [40:0] push_held_lane(int warp, int index, bit [15:0] saddr);
+  // One 16-byte lane on its own line, which the L1 keeps until let go. The
+  // second lane, when asked for, takes the upper half of the line and the
+  // shared row 16 rows further on.
+  function automatic bit [40:0] push_held_lane(int warp, int index, bit [15:0] saddr, bit both_halves = 1'b0);
     bit [47:0] g = 48'h0000_5000_0000 + 48'(index) * 48'h80;
     l1_hold[g[47:7]] = NEVER;
     lanes_clear();
     lane_set(0, g, saddr, 2, 16);
+    if (both_halves)
+      lane_set(1, g + 48'h40, saddr + 16'h1000, 2, 16);
     push_copy(warp);
     return g[47:7];
   endfunction
+
+  // an L1 beat for a tag with no request outstanding, presented on its own
+  task automatic present_stale_beat(int tag, int half);
+    while (l1_presenting)
+      @(posedge clk_sm);
+    l1_current = '{tag: tag, half: half[0], due: 0, junk: 1'b1, line: '0};
+    l1_presenting = 1'b1;
+    @(posedge clk_sm);
+  endtask
 
   // lets one held line go and checks the release that it allows
   task automatic release_after_line(int warp, bit [40:0] line);
@@ -1485,7 +1539,7 @@
     // three committed groups a warp, each held in the L1, then a wait 2
     for (int w = 0; w < WARPS; w++) begin
       for (int g = 0; g < 3; g++) begin
-        held[w][g] = push_held_lane(w, next_line++, 16'((16 + 3 * g + w / 16) << 8 | (w % 8) << 5 | 16 * (w / 8 % 2)));
+        held[w][g] = push_held_lane(w, next_line++, 16'((64 + 3 * g + w / 16) << 8 | (w % 8) << 5 | 16 * (w / 8 % 2)));
         push_commit(w);
       end
       push_wait(w, 2);
@@ -1507,22 +1561,29 @@
         release_after_line(w, held[w][g]);
     end
 
-    // Each group collects over 128 requests (four copies of 32 lanes on
-    // their own lines and one of 8) before the first of them returns, and
-    // its wait is pending while it drains. A round gives every warp one
-    // group, so each wait has released before its warp's next one.
+    // Each group collects its requests before the first of them returns,
+    // and its wait is pending while it drains. A round gives every warp one
+    // group, so each wait has released before its warp's next one. In the
+    // first four rounds a group holds 136 requests (four copies of 32 lanes
+    // on their own lines and one of 8), in the last four 72 (two and one),
+    // so that every group drains through 64 once from above 128 and once
+    // from below it. Only warps four apart write the same shared bytes, so
+    // that few copies are pending on a byte at once.
     l1_latency_min = 200;
     l1_latency_max = 200;
     lsu_probe = 1'b0;
-    for (int round = 0; round < 4; round++)
+    for (int round = 0; round < 8; round++) begin
+      int copies = (round < 4) ? 5 : 3;
+      int requests = (copies - 1) * COPY_LANES + 8;
       for (int w = 0; w < WARPS; w++) begin
         int requests_start = l1_requests_accepted;
         int first = -1;
-        for (int c = 0; c < 5; c++) begin
+        int row = (round < 4) ? round * 10 + (w % 4 / 2) * 5 : 40 + (round - 4) * 6 + (w % 4 / 2) * 3;
+        for (int c = 0; c < copies; c++) begin
           lanes_clear();
-          for (int i = 0; i < ((c < 4) ? COPY_LANES : 8); i++)
+          for (int i = 0; i < ((c < copies - 1) ? COPY_LANES : 8); i++)
             lane_set(i, 48'h0001_0000_0000 + 48'(next_line++) * 48'h80 + 48'(4 * i),
-                     16'((round * 5 + c) << 8 | (i % 8) << 5 | (i / 8) * 4), 0, 4);
+                     16'((row + c) << 8 | (i % 8) << 5 | 16 * (w % 2) + (i / 8) * 4), 0, 4);
           push_copy(w);
           while (cp_queue.size() > 12)
             @(posedge clk_sm);
@@ -1531,7 +1592,7 @@
           fail($sformatf("warp %0d still waits for its group of the last round", w));
         push_commit(w);
         push_wait(w, 0);
-        while (l1_requests_accepted < requests_start + 4 * COPY_LANES + 8) begin
+        while (l1_requests_accepted < requests_start + requests) begin
           @(posedge clk_sm);
           if (first < 0 && l1_requests_accepted > requests_start)
             first = edge_count;
@@ -1539,28 +1600,30 @@
         if (edge_count - first > longest)
           longest = edge_count - first;
       end
+    end
     drain(warps, 5000);
     // none of a group's requests may return before its last one has issued
-    $display("warp_groups: each group issued its 136 requests within %0d cycles", longest);
+    $display("warp_groups: each group issued its requests within %0d cycles", longest);
     if (longest >= l1_latency_min)
-      fail($sformatf("a group took %0d cycles to issue its requests, so fewer than 136 were in flight", longest));
+      fail($sformatf("a group took %0d cycles to issue its requests, so not all were in flight", longest));
 
     // A local request takes the lowest free tag, so with tags 0 to t-1 held
-    // in the L1 the next one completes on tag t. Warp 1 holds the lines and
-    // warp 0 waits for each local copy.
+    // in the L1 the next one completes on tag t. Warp 1 holds the lines,
+    // each asking for both halves into bytes of its own, and warp 0 waits
+    // for each local copy.
     l1_latency_min = 4;
     l1_latency_max = 4;
     for (int t = 0; t < TAGS; t++) begin
       int requests = l1_requests_accepted;
       lanes_clear();
-      lane_set(0, 48'h0002_0000_0000 + 48'(t) * 48'h80, 16'(26 << 8 | (t % 8) << 5 | 16 * (t / 8 % 2)), 2, 0);
+      lane_set(0, 48'h0002_0000_0000 + 48'(t) * 48'h80, 16'(80 << 8 | (t % 8) << 5 | 16 * (t / 8 % 2)), 2, 0);
       push_copy(0);
       push_commit(0);
       push_wait(0, 0);
       wait_release(0, 60);
       if (t == TAGS - 1)
         break;
-      void'(push_held_lane(1, next_line++, 16'(27 << 8 | (t % 8) << 5 | 16 * (t / 8 % 2))));
+      void'(push_held_lane(1, next_line++, 16'((96 + t / 16) << 8 | (t % 8) << 5 | 16 * (t / 8 % 2)), 1'b1));
       while (l1_requests_accepted == requests)
         @(posedge clk_sm);
     end
@@ -1570,17 +1633,24 @@
     push_wait(1, 0);
     wait_release(1, 1000);
 
+    // With nothing outstanding, a beat of either half on any tag is dropped,
+    // although all tags but the last have just returned both halves of a
+    // request.
+    for (int t = 0; t < TAGS; t++)
+      for (int h = 0; h < 2; h++)
+        present_stale_beat(t, h);
+
     // a later copy over the bytes of the last local one, whose tag stays free
     lsu_probe = 1'b1;
     lanes_clear();
-    lane_set(0, 48'h0003_0000_0000, 16'(26 << 8 | 7 << 5 | 16), 2, 16);
+    lane_set(0, 48'h0003_0000_0000, 16'(80 << 8 | 7 << 5 | 16), 2, 16);
     push_copy(0);
     push_commit(0);
     push_wait(0, 0);
     wait_release(0, 100);
     cycles(20);
 
-    for (int r = 16; r < 28; r++)
+    for (int r = 0; r < 128; r++)
       rows.push_back(r);
     readback(rows, 8'hff);
     check_counts();
@@ -1641,6 +1711,19 @@
       @(posedge clk_fab);
     for (int k = 0; k < 4; k++)
       ahb_results.delete(8000 + k);
+
+    // our transfers wait on the bus while another slave holds hready low
+    for (int waits = 1; waits <= 3; waits++) begin
+      ahb_other_slave(waits);
+      ahb_write(REG_REQ_LIMIT, 32'(40 + waits));
+      ahb_other_slave(waits);
+      ahb_read(REG_REQ_LIMIT, value);
+      ahb_other_slave(waits);
+      ahb_read(REG_COPIES, value);
+    end
+    ahb_results.delete();
+    ahb_other_waits.delete();
+    ahb_write(REG_REQ_LIMIT, TAGS);
 
     // COPY_EN = 0 holds every transfer off
     ahb_write(REG_CTRL, 32'h2);
