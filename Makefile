@@ -46,6 +46,9 @@ CTS_DEF := $(FLOW_DIR)/cts/acu.def
 CTS_HOLD_BUFFERS := $(FLOW_DIR)/cts/reports/hold_buffers.txt
 ROUTE_ODB := $(FLOW_DIR)/route/acu.odb
 ROUTE_DEF := $(FLOW_DIR)/route/acu.def
+ROUTE_HOLD_BUFFERS := $(FLOW_DIR)/route/reports/hold_buffers.txt
+ECO_ODB := $(FLOW_DIR)/eco/acu.odb
+ECO_DEF := $(FLOW_DIR)/eco/acu.def
 SCAN_MAP := $(FLOW_DIR)/place/handoff/scan_chains.csv
 SDC_SHIFT := sdc/acu_shift.sdc
 SDC_CAPTURE := sdc/acu_capture.sdc
@@ -59,9 +62,10 @@ FINAL_DEF := $(FINAL_DIR)/acu.def
 FINAL_NETLIST := $(FINAL_DIR)/acu.v
 FINAL_MAP := $(FINAL_DIR)/handoff/scan_chains.csv
 
-.PHONY: cts route final
+.PHONY: cts route eco final
 cts: $(CTS_ODB)
 route: $(ROUTE_ODB)
+eco: $(ECO_ODB)
 final: $(FINAL_DEF)
 
 .PHONY: all synth floorplan place picture ci-flow check-floorplan check-floorplan-faults check-sdc-faults check-layout-faults clean FORCE
@@ -86,7 +90,7 @@ endef
 SYNTH_SETTINGS := PLATFORM_DIR THREADS LANES_PER_REQ SYNTH_EFFORT SYNTH_DONT_USE RTL_FILES
 FLOORPLAN_SETTINGS := PLATFORM_DIR CORE_UTILIZATION DIE_SIDE DIE_STEP CORE_MARGIN NOTCH_WIDTH NOTCH_HEIGHT \
     MACRO_HALO MACRO_Y_GRID CORRIDOR_WIDTH BANK_ROW_Y BANK_CHANNEL REGFILE_X REGFILE_Y REGFILE_CHANNEL \
-    TAP_CELL TAP_DISTANCE SIGNAL_LAYERS BUMP_PITCH BUMP_PAD
+    TAP_CELL TAP_DISTANCE SIGNAL_LAYERS NOTCH_PIN_SETBACK BUMP_PITCH BUMP_PAD
 PLACE_SETTINGS := PLATFORM_DIR THREADS SIGNAL_LAYERS CORE_MARGIN TAP_CELL PLACE_DONT_USE SCAN_TIE_FANOUT \
     SCAN_CHAINS SCAN_GROUPS SCAN_STRIP NOTCH_HEIGHT \
     PLACE_DENSITY PLACE_TIMING_DRIVEN
@@ -113,6 +117,12 @@ $(STAMPS)/cts: $(PLACED_ODB) $(SDC_ALL) flow/cts.tcl flow/clock_balance.tcl flow
 $(STAMPS)/route: $(CTS_ODB) $(SDC_ALL) flow/route.tcl flow/modes.tcl flow/scene_reports.tcl flow/setup.tcl \
     tools/tools.mk FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
+
+ECO_SETTINGS := PLATFORM_DIR THREADS PLACE_DONT_USE HOLD_CELLS FILL_CELLS ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+
+$(STAMPS)/eco: $(ROUTE_ODB) $(SDC_ALL) flow/eco.tcl flow/modes.tcl flow/scene_reports.tcl flow/setup.tcl \
+    tools/tools.mk FORCE
+	$(call stamp,$(ECO_SETTINGS))
 
 $(STAMPS)/picture: $(PLACED_DEF) flow/picture.tcl tools/tools.mk FORCE
 	$(call stamp,PICTURE_RESOLUTION)
@@ -145,11 +155,18 @@ $(ROUTE_ODB) $(ROUTE_DEF) &: $(STAMPS)/route
 	    || { tail -20 $(FLOW_DIR)/route/route.log; exit 1; }
 	@cat $(FLOW_DIR)/route/reports/scenes.txt
 
-# the routed layout as handed off, with the chain-group map of the scan step
-$(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_MAP) &: $(ROUTE_ODB) $(ROUTE_DEF) $(SCAN_MAP)
+# the last repair, a scripted stage on the routed database
+$(ECO_ODB) $(ECO_DEF) &: $(STAMPS)/eco
+	@mkdir -p $(FLOW_DIR)/eco
+	STAGE_DIR=$(FLOW_DIR)/eco timeout 7200 $(call pnr_run,flow/eco.tcl) > $(FLOW_DIR)/eco/eco.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/eco/eco.log; exit 1; }
+	@cat $(FLOW_DIR)/eco/reports/scenes.txt
+
+# the repaired layout as handed off, with the chain-group map of the scan step
+$(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_MAP) &: $(ECO_ODB) $(ECO_DEF) $(SCAN_MAP) flow/chain_map.py
 	@mkdir -p $(FINAL_DIR)/handoff
-	cp $(FLOW_DIR)/route/acu.odb $(FLOW_DIR)/route/acu.def $(FLOW_DIR)/route/acu.v $(FINAL_DIR)/
-	cp $(SCAN_MAP) $(FINAL_MAP)
+	cp $(FLOW_DIR)/eco/acu.odb $(FLOW_DIR)/eco/acu.def $(FLOW_DIR)/eco/acu.v $(FINAL_DIR)/
+	python3 flow/chain_map.py $(SCAN_MAP) $(FINAL_DEF) $(FINAL_MAP)
 
 $(PICTURE_PNG): $(STAMPS)/picture
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ $(TIMEOUT) $(call view_run,flow/picture.tcl) > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }

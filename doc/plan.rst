@@ -230,7 +230,10 @@ toward the channel, where the slice logic sits.
   between the strips. Signals may cross the banks on M5 to M7, since the
   macros block M1 to M4 only.
 
-Macros have a 1 um halo and sit on whole rows of 0.27 um.
+Macros have a 1 um halo and sit on whole rows of 0.27 um. The second pair
+of regfiles starts at x = 147 um, so that no M5 strap pair lies over a pin
+edge: at x = 150 one did, and its vias to the macro's M4 supply pins left
+the router 390 spacing markers at the signal pins beside them (R05).
 
 Pins
 ~~~~
@@ -241,7 +244,10 @@ alternate between the two layers and each uses under half its tracks. The
 copy issue edge carries about 590 pins on 0.4 S, 112 um, one every 190 nm on
 M4 and M6. The bottom edge carries the 576 ``l1_`` pins and ``clk_sm``; the
 left edge the release, AHB, clock, reset and test pins. The pin order of both
-notch edges is a hand-off file written by the flow.
+notch edges is a hand-off file written by the flow. The router takes the
+notch for an obstruction, and a pin that touches it breaks the end-of-line
+spacing (5,740 markers in the first routing, R05), so the pins of both notch
+edges stand 0.1 um back from them.
 
 Power grid
 ----------

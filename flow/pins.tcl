@@ -52,6 +52,9 @@ proc place_edge {pins edge layers from to} {
         error "pins: $count pins for [llength $slots] places on $edge from $from to $to"
     }
     set length 0.2
+    # The router takes the notch for an obstruction, so pins on its edges
+    # stand back from it by more than the end-of-line spacing.
+    set setback [expr {[string match notch_* $edge] ? $::env(NOTCH_PIN_SETBACK) : 0.0}]
     set order 0
     foreach pin $pins {
         lassign [lindex $slots [expr {int(($order + 0.5) * [llength $slots] / $count)}]] at layer
@@ -59,8 +62,8 @@ proc place_edge {pins edge layers from to} {
         switch $edge {
             bottom { set x $at; set y [expr {$length / 2}]; set size [list $width $length] }
             left { set x [expr {$length / 2}]; set y $at; set size [list $length $width] }
-            notch_vertical { set x [expr {$notch_left - $length / 2}]; set y $at; set size [list $length $width] }
-            notch_horizontal { set x $at; set y [expr {$notch_bottom - $length / 2}]; set size [list $width $length] }
+            notch_vertical { set x [expr {$notch_left - $setback - $length / 2}]; set y $at; set size [list $length $width] }
+            notch_horizontal { set x $at; set y [expr {$notch_bottom - $setback - $length / 2}]; set size [list $width $length] }
         }
         place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size $size
         lappend pin_log [list $edge $order $pin $layer $x $y]

@@ -49,6 +49,8 @@ check_antennas -report_file $reports/antenna.rpt
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
     -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] -verbose 1
 
+write_db $out/routed.odb
+
 # every free site filled after routing; fillers carry no metal but the rails
 filler_placement [split $::env(FILL_CELLS)]
 global_connect

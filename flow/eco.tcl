@@ -1,0 +1,43 @@
+# Last timing repair on the routed database, on extracted wires
+source [file join [file dirname [info script]] setup.tcl]
+read_db $::env(ROUTE_ODB)
+set out $::env(STAGE_DIR)
+set reports $out/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set_thread_count $::env(THREADS)
+set_dont_use [split $::env(PLACE_DONT_USE)]
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+set_opt_config -keep_port_buffers 1
+source [file join [file dirname [info script]] modes.tcl]
+
+# The repair needs the sites that the fillers hold.
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+
+# hold buffers of the routing stage and those the repair added
+set listing [open $reports/hold_buffers.txt w]
+set old [open $::env(ROUTE_HOLD_BUFFERS)]
+foreach name [split [read $old] \n] {
+    if {$name ne "" && [$block findInst $name] ne "NULL"} { puts $listing $name }
+}
+close $old
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [string match hold* [$inst getName]]} { puts $listing [$inst getName] }
+}
+close $listing
+
+filler_placement [split $::env(FILL_CELLS)]
+global_connect
+check_placement -verbose
+
+write_db $out/acu.odb
+write_def $out/acu.def
+write_verilog $out/acu.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+source [file join [file dirname [info script]] scene_reports.tcl]
