@@ -268,10 +268,12 @@ check-feed-points: $(FLOORPLAN_ODB)
 # scripts. Each part runs even when an earlier one fails; the target fails
 # if any did.
 SIGNOFF_OWN := scan-shift four-state-reset check-targets
+# A whole run of this block takes most of the memory at more cores.
+SIGNOFF_JOBS := 6
 signoff: final gds check-feed-points
 	@status=0; \
-	signoff run signoff/acu.toml --out build/signoff/acu-func || status=1; \
-	signoff run signoff/acu.toml -D variant=shift --out build/signoff/acu-shift || status=1; \
+	signoff run signoff/acu.toml -j $(SIGNOFF_JOBS) --out build/signoff/acu-func || status=1; \
+	signoff run signoff/acu.toml -j $(SIGNOFF_JOBS) -D variant=shift --out build/signoff/acu-shift || status=1; \
 	for target in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 .PHONY: signoff

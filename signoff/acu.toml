@@ -58,10 +58,10 @@ name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.v"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and the group clock multiplexers are added by the scan step after placement"
+reason = "scan flops, chains and the group clock multiplexers are added by the scan step after placement; test_mode low passes the functional clocks through the multiplexers"
 
 # Structure
 
