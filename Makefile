@@ -53,6 +53,7 @@ SCAN_MAP := $(FLOW_DIR)/place/handoff/scan_chains.csv
 SDC_SHIFT := sdc/acu_shift.sdc
 SDC_CAPTURE := sdc/acu_capture.sdc
 PICTURE_PNG := $(FLOW_DIR)/place/acu.png
+FINAL_PNG := $(FLOW_DIR)/final/acu.png
 PICTURE_RESOLUTION ?= 0.25
 TIMEOUT := timeout 3600
 
@@ -167,6 +168,14 @@ $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_MAP) &: $(ECO_ODB) $(ECO_DEF)
 	@mkdir -p $(FINAL_DIR)/handoff
 	cp $(FLOW_DIR)/eco/acu.odb $(FLOW_DIR)/eco/acu.def $(FLOW_DIR)/eco/acu.v $(FINAL_DIR)/
 	python3 flow/chain_map.py $(SCAN_MAP) $(FINAL_DEF) $(FINAL_MAP)
+
+# picture of the final layout, for the records in runs/
+final-picture: $(FINAL_PNG)
+$(FINAL_PNG): $(FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ $(TIMEOUT) $(call view_run,flow/picture.tcl) > $(@D)/picture.log 2>&1 \
+	    || { tail -20 $(@D)/picture.log; exit 1; }
+	@test -s $@
+.PHONY: final-picture
 
 $(PICTURE_PNG): $(STAMPS)/picture
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ $(TIMEOUT) $(call view_run,flow/picture.tcl) > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }

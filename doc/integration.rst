@@ -83,5 +83,21 @@ clock multiplexers at the clock roots then never switch a running clock.
 before functional use. In shift and capture every port has a 2 ns budget
 against its test clock (``tclk0`` for the functional ports).
 
-The chain-group map (each chain, its group and its flops in order) is a
-hand-off file written by the scan step.
+The chain-group map (``handoff/scan_chains.csv``) gives each chain's
+elements in order from its scan input: chain, group, position, instance,
+cell and functional clock (``lockup`` for the latch). Every flop is an
+SDFHx1-class flop whose only output is QN, so each hop inverts: a chain of n
+flops returns its input inverted when n is odd. Chain 16, in group 1, holds
+the 239 clk_fab flops at its end behind a lockup latch that opens while its
+clock is low. The eight reset-synchronizer flops are in no chain, and the
+test controller drives each domain's reset directly in test mode.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views to ``build/handoff/`` (doc/flow.rst lists
+them). The timing models cover the functional mode and carry the 5% OCV
+derates of the constraints. The abstract is the square of side S with the
+notch obstructed on every layer, because LEF has no L-shaped outline, so the
+top must cut the notch out before it places the LSU address unit there. The
+pins of both notch edges stand 0.1 um back from the notch.

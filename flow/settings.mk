@@ -11,6 +11,8 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICGx2* ICGx3* I
 
 # floorplan
 CORE_UTILIZATION = 53
+# the starting utilization may lie this many points from CORE_UTILIZATION
+UTILIZATION_TOLERANCE = 1.0
 DIE_SIDE ?=
 DIE_STEP = 2.7
 CORE_MARGIN = 1.08
