@@ -119,9 +119,10 @@ $(STAMPS)/route: $(CTS_ODB) $(SDC_ALL) flow/route.tcl flow/modes.tcl flow/scene_
     tools/tools.mk FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
-ECO_SETTINGS := PLATFORM_DIR THREADS PLACE_DONT_USE HOLD_CELLS FILL_CELLS ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+ECO_SETTINGS := PLATFORM_DIR THREADS PLACE_DONT_USE HOLD_CELLS FILL_CELLS ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
+    CLOCK_ALIGN_STEP SIGNAL_LAYERS
 
-$(STAMPS)/eco: $(ROUTE_ODB) $(SDC_ALL) flow/eco.tcl flow/modes.tcl flow/scene_reports.tcl flow/setup.tcl \
+$(STAMPS)/eco: $(ROUTE_ODB) $(SDC_ALL) flow/eco.tcl flow/clock_align.tcl flow/modes.tcl flow/scene_reports.tcl flow/setup.tcl \
     tools/tools.mk FORCE
 	$(call stamp,$(ECO_SETTINGS))
 

@@ -16,8 +16,25 @@ remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 
+# The wires are extracted as sign-off extracts them, with the resistance of
+# the technology LEF.
+set extraction [list -ext_model_file $platform/rcx_patterns.rules -lef_res]
+
+# the memory clocks and the clk_fab tree aligned, and the nets that changed
+# routed again
+extract_parasitics {*}$extraction
+global_route -start_incremental
+source [file join [file dirname [info script]] clock_align.tcl]
+foreach net $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
+    -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] -verbose 1
+
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $::env(ECO_SETUP_MARGIN) \
-    -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+    -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $extraction
 
 # hold buffers of the routing stage and those the repair added
 set listing [open $reports/hold_buffers.txt w]
@@ -39,5 +56,5 @@ write_db $out/acu.odb
 write_def $out/acu.def
 write_verilog $out/acu.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics {*}$extraction
 source [file join [file dirname [info script]] scene_reports.tcl]

@@ -181,14 +181,26 @@ set scan_enable_n [new_net scan_clock_scan_en_n]
 connect [new_cell INVx2_ASAP7_75t_R scan_clock_scan_en_inv $mux_x $mux_y] A $scan_enable
 connect [$block findInst scan_clock_scan_en_inv] Y $scan_enable_n
 
+# Each test clock enters through a port buffer, as every input that
+# switches must.
+set test_ports {}
+for {set g 0} {$g < $group_count} {incr g} {
+    lassign [pin_location tclk$g] x y
+    set buffer [new_cell BUFx4_ASAP7_75t_R scan_clock_port_buffer_$g $x $y]
+    connect $buffer A [port_net tclk$g]
+    set net [new_net scan_clock_tclk$g]
+    connect $buffer Y $net
+    lappend test_ports $net
+}
+
 # In shift each group takes its own test clock, in capture tclk0.
-set test_clocks [list [port_net tclk0]]
+set test_clocks [list [lindex $test_ports 0]]
 for {set g 1} {$g < $group_count} {incr g} {
     set mux [new_cell AO22x2_ASAP7_75t_R scan_clock_test_mux_$g $mux_x $mux_y]
     set net [new_net scan_test_clock_$g]
-    connect $mux A1 [port_net tclk$g]
+    connect $mux A1 [lindex $test_ports $g]
     connect $mux A2 $scan_enable
-    connect $mux B1 [port_net tclk0]
+    connect $mux B1 [lindex $test_ports 0]
     connect $mux B2 $scan_enable_n
     connect $mux Y $net
     lappend test_clocks $net
