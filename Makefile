@@ -166,8 +166,9 @@ $(ECO_ODB) $(ECO_DEF) &: $(STAMPS)/eco
 
 # the repaired layout as handed off, with the chain-group map of the scan step
 $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_MAP) &: $(ECO_ODB) $(ECO_DEF) $(SCAN_MAP) flow/chain_map.py
-	@mkdir -p $(FINAL_DIR)/handoff
+	@mkdir -p $(FINAL_DIR)/handoff $(FINAL_DIR)/reports
 	cp $(FLOW_DIR)/eco/acu.odb $(FLOW_DIR)/eco/acu.def $(FLOW_DIR)/eco/acu.v $(FINAL_DIR)/
+	cp $(FLOW_DIR)/eco/reports/hold_buffers.txt $(FINAL_DIR)/reports/
 	python3 flow/chain_map.py $(SCAN_MAP) $(FINAL_DEF) $(FINAL_MAP)
 
 # picture of the final layout, for the records in runs/

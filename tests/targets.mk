@@ -3,7 +3,7 @@
 TARGETS_DEF ?= $(FLOW_DIR)/final/acu.def
 TARGETS_START_DEF ?= $(FLOW_DIR)/floorplan/acu.def
 TARGETS_CHAINS ?= $(FLOW_DIR)/final/handoff/scan_chains.csv
-TARGETS_HOLD_BUFFERS ?= $(FLOW_DIR)/eco/reports/hold_buffers.txt
+TARGETS_HOLD_BUFFERS ?= $(FLOW_DIR)/final/reports/hold_buffers.txt
 TARGETS_SDC_DIR ?= sdc
 # Skew is judged on wires extracted from the routed layout, as sign-off
 # reads them; placement serves an unrouted one.
