@@ -23,7 +23,7 @@ proc read_settings {path} {
     }
     close $file
     foreach name {CORE_UTILIZATION CORE_MARGIN MACRO_HALO NOTCH_WIDTH NOTCH_HEIGHT CORRIDOR_WIDTH
-                  BANK_CHANNEL REGFILE_CHANNEL SIGNAL_LAYERS} {
+                  BANK_CHANNEL REGFILE_CHANNEL SIGNAL_LAYERS NOTCH_PIN_SETBACK} {
         if {![dict exists $settings $name]} { error "settings: $name is missing from $path" }
     }
     return $settings
@@ -117,7 +117,8 @@ proc check {} {
     judge keep-outs [expr {[llength $macros] == 12 && [llength $faults] == 0}] \
         "[llength $macros] macros, halo $halo um[expr {[llength $faults] ? ": [join [lrange $faults 0 4] {; }]" : ""}]"
 
-    # pin sides
+    # pin sides; the notch pins stand back from the notch by the setback
+    set setback [dict get $settings NOTCH_PIN_SETBACK]
     set faults {}
     set counts [dict create]
     foreach bterm [$block getBTerms] {
@@ -132,9 +133,9 @@ proc check {} {
             set edge bottom
         } elseif {$x0 < 0.01} {
             set edge left
-        } elseif {abs($x1 - $notch_left) < 0.01 && $y0 >= $notch_bottom} {
+        } elseif {abs($x1 - $notch_left + $setback) < 0.01 && $y0 >= $notch_bottom} {
             set edge notch_vertical
-        } elseif {abs($y1 - $notch_bottom) < 0.01 && $x0 >= $notch_left} {
+        } elseif {abs($y1 - $notch_bottom + $setback) < 0.01 && $x0 >= $notch_left} {
             set edge notch_horizontal
         } else {
             set edge other
