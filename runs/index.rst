@@ -15,10 +15,21 @@ R02   timing changes in the RTL,        placement -40.4     -0.32      -      - 
       4 lanes
 R03   one-hot tag in the return unit,   placement -17.8     -0.02      -      -        -     16,331 um2
       the CI run of 30485e7
+R04   scan chains, clock trees, repair  clock     +0.2      0.0        +5.5   -        -     18,252 um2
+      in every mode, 428cde5            tree
+R05   routing, repair on the routed     routed    +6.2      0.0        +7.6   0        0     19,243 um2
+      database, GDS, whole sign-off,
+      bb37c33
+R06   repair stage with the clocks      routed    +6.7      0.0        +7.7   0        0     19,249 um2
+      aligned, on R05's routing,
+      3ca3603
 ===== ================================= ========= ========= ========== ====== ======== ===== ===========
 
-Hold, overflow and DRC are not measured before the clock tree and routing,
-which come next.
+From R04 on, WNS, TNS and hold are the worst over the three modes at SS and
+FF after repair, on estimated wires (R04) or on the placer's extraction of
+the routed wires (R05). Overflow is the global router's over the true
+tracks, DRC the detailed router's markers, and cell area is without fill
+and taps.
 
 Records
 -------
@@ -29,8 +40,15 @@ Records
   result.
 * r02_early_signoff.txt: the early sign-off run on R02's placed design.
 * r03_ci_run.rst: the first whole CI run and its placed figures.
+* r04_scan_and_clock_tree.rst: the scan step, the clock trees and hold in
+  every mode.
+* r05_routed_and_signed.rst: routing, the repair stage, GDS, the whole
+  sign-off run in both variants and the project's own checks, and R06;
+  r05_signoff_func.txt and r05_signoff_shift.txt are excerpts of the two
+  sign-off logs.
 
 Picture
 -------
 
-acu_placed.png is R02's placed design, drawn from its DEF. R03 moved no macro or pin.
+acu_routed.png is R05's final layout, drawn from its DEF at 0.3 um a pixel
+with fill and supplies hidden. acu_placed.png is R02's placed design.
