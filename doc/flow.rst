@@ -1,9 +1,10 @@
 Flow
 ====
 
-The flow takes the RTL through synthesis, the floorplan and placement with
-the scripts in flow/, the constraints in sdc/ and the tool calls in tools/,
-driven by the Makefile. Tool versions and which tool runs each step are in
+The flow takes the RTL through synthesis, the floorplan, placement with scan,
+the clock trees, routing, a repair stage on the routed database and the GDS
+with the scripts in flow/, the constraints in sdc/ and the tool calls in
+tools/, driven by the Makefile. Tool versions and which tool runs each step are in
 tools/README.rst.
 
 
@@ -23,6 +24,17 @@ Running it
   make check-floorplan     floorplan and scan targets on the placed DEF
   make check-floorplan-faults, check-sdc-faults, check-layout-faults
                            the checks run on broken copies and must fail
+  make cts                 clock trees and repair in every mode at SS and FF,
+                           build/flow/cts/acu.odb and acu.def
+  make route               global routing, repair, detailed routing on M2 to
+                           M7, fill: build/flow/route/
+  make eco                 the clocks aligned and the last repair on the
+                           routed database: build/flow/eco/
+  make final               the repaired layout and its chain-group map in
+                           build/flow/final/
+  make gds, make handoff   the GDS and the hand-off views (below)
+  make signoff             all of the above, the sign-off command in both
+                           workload variants, and the project's own checks
 
 LANES_PER_REQ=8 on the make command line builds the 8-lane variant in
 build/flow/lanes8/. Every run uses 8 threads and gives the same netlist and
@@ -175,10 +187,31 @@ set ::clock_tree_built 1 before it, so that the budgets count from the mean
 clock arrival at the port registers.
 
 The test modes are written for the clock muxes that the scan step puts at
-the clock roots. Until then the test clocks reach no flop and the functional
-clocks are held at 0, so shift and capture time no flop yet. make ci-flow
-therefore times the functional mode only, and reads the two test SDC files
-for unmatched objects.
+the clock roots (doc/plan.rst, Scan). make ci-flow times the functional mode
+and reads the two test SDC files for unmatched objects. From the clock tree
+on, every stage reads all three modes at SS and FF as six scenes
+(flow/modes.tcl), defining the scenes before it reads the constraints so
+that each mode's port budgets find its registers.
+
+
+Clock trees, routing and repair
+-------------------------------
+
+flow/cts.tcl builds both functional trees through the group multiplexers in
+functional mode, then hangs each memory clock pin on a buffer of its own
+(doc/plan.rst, Clock trees). flow/clock_balance.tcl then sets the clk_fab
+delay chain against its shift group on estimated wires. Setup, then hold, is
+repaired in all six scenes; the kit's HB hold cells are freed for hold
+repair alone, and the new hold buffers are listed in reports/hold_buffers.txt
+of each stage, which the targets check reads.
+
+flow/route.tcl routes globally, repairs on the global routes, routes in
+detail on M2 to M7 and fills every row with fillers of all three threshold
+voltages. flow/eco.tcl works on the routed database: it extracts, aligns the
+memory clocks and the clk_fab delay chain (flow/clock_align.tcl), routes the
+nets that changed, and runs the placer's repair on extracted wires for a few
+rounds, each kept only if it gains. Each stage writes reports/scenes.txt,
+the worst setup and hold of every scene on its own parasitics.
 
 
 Scan swap

@@ -293,7 +293,7 @@ scan step runs in three parts:
   location: down the left arm from its top, then along the bottom arm from its
   left end. The domains are cut into three groups of equal flop count, and
   single flops next to each cut even the groups out exactly (7,845, 7,844 and
-  7,845). The 227 clk_fab flops all join the group that holds most of them
+  7,845). The 239 clk_fab flops all join the group that holds most of them
   (group 1).
 * Each group is cut along the L into 16 chains of equal length. A chain runs
   to and fro across the L in strips of 5.4 um, so that most hops are a few
@@ -334,6 +334,11 @@ The clk_fab tree is about 230 ps deep against about 600 ps for clk_sm. In
 shift both hang from the group's test clock, so buffers on the test input of
 the clk_fab multiplexer bring the clk_fab flops to the mean arrival of their
 group's clk_sm flops (DR-8). They add nothing to clk_fab in functional mode.
+On the routed layout the repair stage moves late memory clock buffers up
+the tree and turns the delay buffers to faster threshold voltages where the
+clk_fab flops come late, both on extracted wires. Sign-off's timer reads the
+routed tree about 50 ps wider than the placer does (R06), so the skew
+targets are still open.
 ``scan_en`` reaches every flop through a buffer tree made by the repair step.
 
 Every input port holds its budget from the mean clock arrival at its
