@@ -88,8 +88,10 @@ same layout (build/signoff/acu-shift-ir), while the functional run went on:
 and a static drop of 0.633% on VSS (4.43 mV) and 0.364% on VDD, against
 2.4%. Only power and drop differ between the variants. The whole run of the
 shift variant was started when the functional one reached its timing
-audits, and runs/r05_signoff_shift.txt has it as far as it had come; it had
-not finished when this record was written.
+audits. It passed lock, design, size, structure, placement, equiv,
+coverage, bench, rtl, lvs, power (7 of 7) and crossings, and was then
+stopped, short of memory beside the functional run and the next layout's
+build, with no verdict (runs/r05_signoff_shift.txt).
 
 Project checks
 --------------
