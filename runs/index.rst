@@ -23,6 +23,9 @@ R05   routing, repair on the routed     routed    +6.2      0.0        +7.6   0 
 R06   repair stage with the clocks      routed    +6.7      0.0        +7.7   0        0     19,249 um2
       aligned, on R05's routing,
       3ca3603
+R07   clean rebuild with buffered test  routed    +21.8     0.0        +8.1   0        0     18,497 um2
+      clocks and aligned clocks,
+      25ff15a
 ===== ================================= ========= ========= ========== ====== ======== ===== ===========
 
 From R04 on, WNS, TNS and hold are the worst over the three modes at SS and
@@ -46,6 +49,8 @@ Records
   sign-off run in both variants and the project's own checks, and R06;
   r05_signoff_func.txt and r05_signoff_shift.txt are excerpts of the two
   sign-off logs.
+* r07_clean_rebuild.rst: a rebuild from synthesis with the test clocks
+  buffered and the clocks aligned, and the project's targets on it.
 
 Picture
 -------
