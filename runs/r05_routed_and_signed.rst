@@ -2,7 +2,7 @@ R05: routing, repair on the routed database, and the whole sign-off run
 =======================================================================
 
 Layout of commit bb37c33 (``make route eco final gds``, eight threads),
-judged by the sign-off command at commit 4ad6cf8 (which only holds
+judged by the sign-off command at commit cf75e9f (which only holds
 ``test_mode`` low for the proofs). This was the first layout to reach GDS.
 
 Routing
