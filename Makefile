@@ -46,6 +46,7 @@ CTS_DEF := $(FLOW_DIR)/cts/acu.def
 CTS_HOLD_BUFFERS := $(FLOW_DIR)/cts/reports/hold_buffers.txt
 ROUTE_ODB := $(FLOW_DIR)/route/acu.odb
 ROUTE_DEF := $(FLOW_DIR)/route/acu.def
+ROUTE_SPEF := $(FLOW_DIR)/route/acu.spef
 ROUTE_HOLD_BUFFERS := $(FLOW_DIR)/route/reports/hold_buffers.txt
 ECO_ODB := $(FLOW_DIR)/eco/acu.odb
 ECO_DEF := $(FLOW_DIR)/eco/acu.def
@@ -120,10 +121,11 @@ $(STAMPS)/route: $(CTS_ODB) $(SDC_ALL) flow/route.tcl flow/modes.tcl flow/scene_
 	$(call stamp,$(ROUTE_SETTINGS))
 
 ECO_SETTINGS := PLATFORM_DIR THREADS PLACE_DONT_USE HOLD_CELLS FILL_CELLS ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
-    CLOCK_ALIGN_STEP SIGNAL_LAYERS
+    CLOCK_ALIGN_LATE CLOCK_ALIGN_EARLY CLOCK_ALIGN_DELAY CLOCK_ALIGN_FAB \
+    CLOCK_DELAY_CELL SIGNAL_LAYERS
 
-$(STAMPS)/eco: $(ROUTE_ODB) $(SDC_ALL) flow/eco.tcl flow/clock_align.tcl flow/modes.tcl flow/scene_reports.tcl flow/setup.tcl \
-    tools/tools.mk FORCE
+$(STAMPS)/eco: $(ROUTE_ODB) $(ROUTE_SPEF) $(SDC_ALL) flow/eco.tcl flow/clock_align.tcl flow/modes.tcl flow/scene_reports.tcl \
+    flow/setup.tcl tools/tools.mk $(ROUTED_REPAIR_TCL) FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
 $(STAMPS)/picture: $(PLACED_DEF) flow/picture.tcl tools/tools.mk FORCE
@@ -156,6 +158,11 @@ $(ROUTE_ODB) $(ROUTE_DEF) &: $(STAMPS)/route
 	STAGE_DIR=$(FLOW_DIR)/route timeout 14400 $(call pnr_run,flow/route.tcl) > $(FLOW_DIR)/route/route.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/route/route.log; exit 1; }
 	@cat $(FLOW_DIR)/route/reports/scenes.txt
+
+# the routed wires as sign-off extracts them, which the open extractor does
+$(ROUTE_SPEF): $(ROUTE_DEF) flow/extract.tcl flow/extraction.tcl
+	EXTRACT_DEF=$(ROUTE_DEF) EXTRACT_SPEF=$@ $(TIMEOUT) $(call view_run,flow/extract.tcl) > $(@D)/extract.log 2>&1 \
+	    || { tail -20 $(@D)/extract.log; exit 1; }
 
 # the last repair, a scripted stage on the routed database
 $(ECO_ODB) $(ECO_DEF) &: $(STAMPS)/eco

@@ -207,11 +207,18 @@ of each stage, which the targets check reads.
 
 flow/route.tcl routes globally, repairs on the global routes, routes in
 detail on M2 to M7 and fills every row with fillers of all three threshold
-voltages. flow/eco.tcl works on the routed database: it extracts, aligns the
-memory clocks and the clk_fab delay chain (flow/clock_align.tcl), routes the
-nets that changed, and runs the placer's repair on extracted wires for a few
-rounds, each kept only if it gains. Each stage writes reports/scenes.txt,
-the worst setup and hold of every scene on its own parasitics.
+voltages. The open extractor then reads the routed DEF as sign-off does
+(flow/extract.tcl: the kit's rules for the wires and the platform's cut
+resistances), because the placer's own extraction put the clock trees up to
+60 ps away from sign-off's figures. flow/eco.tcl works on the routed
+database with those parasitics: flow/clock_align.tcl compares each branch of
+the clk_sm tree (a clock gate, a leaf buffer or a memory's buffer) with the
+median register, moves a late branch up the tree and gives an early one a
+delay buffer, then sets the clk_fab delay chain against its shift group.
+The nets that changed are routed again, and the placer's repair runs on its
+own extraction for a few rounds, each kept only if it gains. Each stage
+writes reports/scenes.txt, the worst setup and hold of every scene on its
+own parasitics.
 
 
 Scan swap

@@ -16,13 +16,20 @@ remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 
-# The wires are extracted as sign-off extracts them, with the resistance of
-# the technology LEF.
+# The repair rounds and the stage's reports use the placer's own
+# extraction, with the resistance of the technology LEF.
 set extraction [list -ext_model_file $platform/rcx_patterns.rules -lef_res]
 
-# the memory clocks and the clk_fab tree aligned, and the nets that changed
-# routed again
-extract_parasitics {*}$extraction
+# Extraction leaves the timer on its estimates until a SPEF file is read.
+proc annotate_extracted {path} {
+    extract_parasitics {*}$::extraction
+    write_spef $path
+    read_spef $path
+}
+
+# the clk_sm branches and the clk_fab tree aligned on the open extractor's
+# parasitics of the routed database, and the nets that changed routed again
+read_spef $::env(ROUTE_SPEF)
 global_route -start_incremental
 source [file join [file dirname [info script]] clock_align.tcl]
 foreach net $changed_nets {
@@ -33,8 +40,7 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
     -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] -verbose 1
 
-repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $::env(ECO_SETUP_MARGIN) \
-    -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $extraction
+source $::env(ROUTED_REPAIR_TCL)
 
 # hold buffers of the routing stage and those the repair added
 set listing [open $reports/hold_buffers.txt w]
@@ -56,5 +62,5 @@ write_db $out/acu.odb
 write_def $out/acu.def
 write_verilog $out/acu.v
 
-extract_parasitics {*}$extraction
+annotate_extracted $out/acu.spef
 source [file join [file dirname [info script]] scene_reports.tcl]

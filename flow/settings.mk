@@ -63,4 +63,10 @@ FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERx
 ECO_ROUNDS = 3
 ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN = 2
-CLOCK_ALIGN_STEP = 40
+# clock branches more than these ps after or before the median register
+# move up the tree or get a delay buffer of about CLOCK_ALIGN_DELAY ps, and
+# the clk_fab flops may trail their group by CLOCK_ALIGN_FAB ps
+CLOCK_ALIGN_LATE = 30
+CLOCK_ALIGN_EARLY = 30
+CLOCK_ALIGN_DELAY = 20
+CLOCK_ALIGN_FAB = 10

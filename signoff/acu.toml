@@ -1,7 +1,9 @@
 include = ["signoff/acu.limits.toml", "signoff/acu.sources.toml", "signoff/acu-$variant.toml"]
 name = "acu-$variant"
 design = "design.json"
-patience = 3
+# The timing audit searches from each of the 3,622 port bits alone, about
+# two seconds each at this size, and needs close to three hours a mode.
+patience = 4
 
 # The static drop is judged for each workload: func (the default) and shift,
 # with -D variant=shift.

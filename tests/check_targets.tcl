@@ -424,11 +424,9 @@ proc annotate {block parasitics} {
             foreach net [$block getNets] { if {[$net getWire] ne "NULL"} { incr routed } }
             if {!$routed} { error "the DEF holds no routed wires" }
             # The kit's rules have one process corner, so both corners get the same parasitics.
-            define_process_corner -ext_model_index 0 typical
-            extract_parasitics -ext_model_file $platform/rcx_patterns.rules -lef_res
             set spef [file tempfile path targets.spef]
             close $spef
-            write_spef $path
+            extract_routed $platform $path
             read_spef -corner slow $path
             read_spef -corner fast $path
             file delete $path
@@ -545,7 +543,8 @@ proc input_file {path} {
 }
 
 set skip_liberty 1
-if {[catch {source [file join [file dirname [info script]] .. flow setup.tcl]} message] || [catch check message]} {
+if {[catch {source [file join [file dirname [info script]] .. flow setup.tcl]} message]
+    || [catch {source [file join [file dirname [info script]] .. flow extraction.tcl]} message] || [catch check message]} {
     puts "FAIL check: $message"
     incr failed
 }
