@@ -314,8 +314,8 @@ acu.v               final netlist without taps, fillers and decaps
 acu_ss.lib,         timing model of the functional mode at SS, TT and FF, on
 acu_tt.lib,         extracted parasitics and propagated clocks
 acu_ff.lib
-acu_ss.spef,        parasitics from extract_parasitics with the platform's
-acu_ff.spef         rcx_patterns.rules
+acu_ss.spef,        parasitics extracted as sign-off extracts them
+acu_ff.spef         (flow/extract.tcl)
 acu_func.sdc,       each mode's constraints as written by write_sdc after
 acu_shift.sdc,      reading them on the layout with propagated clocks, so
 acu_capture.sdc     every port budget names its reference register
@@ -325,8 +325,8 @@ scan_chains.csv     chain-group map, from the scan step
 
 Each corner runs in a session of its own (flow/handoff_timing.tcl). It
 reads the Liberty of that corner only, under the names of the slow files
-that flow/setup.tcl reads, extracts, writes the SPEF, reads it back and
-writes the model. With two corners loaded, a fast model takes the slow
+that flow/setup.tcl reads, reads the open extractor's SPEF of the final
+layout and writes the model. With two corners loaded, a fast model takes the slow
 clock-to-output times, which hides hold misses at the top. The models are
 written from a copy of the constraints without set_driving_cell, since the
 model would otherwise count the clock port's driver into every arc. The
@@ -355,6 +355,4 @@ To try the targets before the final layout exists, we point them at copies
 of the placed design, with GDS_DEF, GDS_OUT, HANDOFF_ODB, HANDOFF_DIR,
 HANDOFF_WORK, HANDOFF_NOTCH_PINS and HANDOFF_SCAN_CHAINS on the make
 command line. Copies are needed because the placed files have a rule of
-their own, which make would otherwise run. An unrouted design also needs
-HANDOFF_EXTRACT_OPTIONS=-allow_connection_faults, since extraction stops on
-every open net.
+their own, which make would otherwise run.

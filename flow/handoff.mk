@@ -19,7 +19,6 @@ HANDOFF_ODB ?= $(FLOW_DIR)/final/acu.odb
 HANDOFF_GDS ?= $(GDS_OUT)
 HANDOFF_NOTCH_PINS ?= $(FLOW_DIR)/floorplan/handoff/notch_pins.csv
 HANDOFF_SCAN_CHAINS ?= $(FLOW_DIR)/final/handoff/scan_chains.csv
-HANDOFF_EXTRACT_OPTIONS ?=
 HANDOFF_PIN_LAYERS ?= M1-M7
 HANDOFF_VIEWS := acu.gds acu.lef acu.v acu_ss.lib acu_tt.lib acu_ff.lib acu_ss.spef acu_ff.spef \
     acu_func.sdc acu_shift.sdc acu_capture.sdc notch_pins.csv scan_chains.csv
@@ -64,22 +63,31 @@ $(HANDOFF_WORK)/sdc/acu_func.sdc: $(SDC_ALL)
 	for sdc in $(SDC_ALL); do sed '/^ *set_driving_cell /d' $$sdc > $(@D)/$$(basename $$sdc) || exit 1; done
 	@! grep -n set_driving_cell $(@D)/*.sdc
 
-# Parasitics and timing model, one session a corner, since with several
-# corners loaded the fast model takes the slow clock-to-output times.
-$(HANDOFF_DIR)/acu_%.lib: $(HANDOFF_ODB) $(HANDOFF_WORK)/sdc/acu_func.sdc flow/handoff_timing.tcl flow/setup.tcl
+# Parasitics as sign-off extracts them, by the open extractor. The kit's
+# rules hold one process corner, so every corner's view gets this file.
+HANDOFF_SPEF := $(HANDOFF_WORK)/acu_extracted.spef
+$(HANDOFF_SPEF): $(GDS_DEF) flow/extract.tcl flow/extraction.tcl
+	@mkdir -p $(@D)
+	EXTRACT_DEF=$(GDS_DEF) EXTRACT_SPEF=$@ $(TIMEOUT) $(call view_run,flow/extract.tcl) > $(HANDOFF_WORK)/extract.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/extract.log; exit 1; }
+
+# Timing model, one session a corner, since with several corners loaded the
+# fast model takes the slow clock-to-output times.
+$(HANDOFF_DIR)/acu_%.lib: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_WORK)/sdc/acu_func.sdc flow/handoff_timing.tcl flow/setup.tcl
 	@mkdir -p $(@D)
 	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/sdc/acu_func.sdc \
-	HANDOFF_SPEF=$(HANDOFF_WORK)/acu_$*.spef HANDOFF_LIB=$@ HANDOFF_EXTRACT_OPTIONS='$(HANDOFF_EXTRACT_OPTIONS)' \
+	HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_LIB=$@ \
 	    $(TIMEOUT) $(call pnr_run,flow/handoff_timing.tcl) > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/acu_%.spef: $(HANDOFF_DIR)/acu_%.lib
-	cp $(HANDOFF_WORK)/acu_$*.spef $@
+$(HANDOFF_DIR)/acu_%.spef: $(HANDOFF_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
 
 # constraints of each mode, read on the layout with its slow parasitics
-$(HANDOFF_DIR)/acu_%.sdc: sdc/acu_%.sdc $(SDC_ALL) $(HANDOFF_ODB) $(HANDOFF_DIR)/acu_ss.lib flow/handoff_sdc.tcl \
+$(HANDOFF_DIR)/acu_%.sdc: sdc/acu_%.sdc $(SDC_ALL) $(HANDOFF_ODB) $(HANDOFF_SPEF) flow/handoff_sdc.tcl \
     flow/setup.tcl
-	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_WORK)/acu_ss.spef HANDOFF_MODE_SDC=$< HANDOFF_SDC_OUT=$@ \
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_MODE_SDC=$< HANDOFF_SDC_OUT=$@ \
 	    $(TIMEOUT) $(call pnr_run,flow/handoff_sdc.tcl) > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 

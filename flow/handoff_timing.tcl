@@ -17,9 +17,7 @@ read_liberty $lib_dir/fakeram7_256x256.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_db $::env(HANDOFF_ODB)
 
-# parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(HANDOFF_EXTRACT_OPTIONS)
-write_spef $::env(HANDOFF_SPEF)
+# parasitics of the open extractor, as sign-off reads them
 read_spef $::env(HANDOFF_SPEF)
 
 # Functional mode on the built tree. These constraints have no driving cell
