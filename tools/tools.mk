@@ -10,8 +10,8 @@ synth_run = $(SYNTH) tools/synth.tcl $(1) $(2) $(LANES_PER_REQ) $(THREADS) $(RTL
 # place and route, one Tcl script a call
 pnr_run = $(PNR) -exit $(1)
 
-# the repair stage's own steps of the placer, sourced by flow/eco.tcl
-ROUTED_REPAIR_TCL := tools/routed_repair.tcl
+# the placer's own commands and options, which the layout scripts source
+PNR_HOOKS := tools/pnr_hooks.tcl
 
 # pictures come from the open viewer, as the placer draws none
 view_run = env QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit $(1)
