@@ -50,6 +50,10 @@ ROUTE_SPEF := $(FLOW_DIR)/route/acu.spef
 ROUTE_HOLD_BUFFERS := $(FLOW_DIR)/route/reports/hold_buffers.txt
 ECO_ODB := $(FLOW_DIR)/eco/acu.odb
 ECO_DEF := $(FLOW_DIR)/eco/acu.def
+ECO_SPEF := $(FLOW_DIR)/eco/acu_extracted.spef
+ECO_HOLD_BUFFERS := $(FLOW_DIR)/eco/reports/hold_buffers.txt
+ELECTRICAL_ODB := $(FLOW_DIR)/electrical/acu.odb
+ELECTRICAL_DEF := $(FLOW_DIR)/electrical/acu.def
 SCAN_MAP := $(FLOW_DIR)/place/handoff/scan_chains.csv
 SDC_SHIFT := sdc/acu_shift.sdc
 SDC_CAPTURE := sdc/acu_capture.sdc
@@ -64,10 +68,11 @@ FINAL_DEF := $(FINAL_DIR)/acu.def
 FINAL_NETLIST := $(FINAL_DIR)/acu.v
 FINAL_MAP := $(FINAL_DIR)/handoff/scan_chains.csv
 
-.PHONY: cts route eco final
+.PHONY: cts route eco electrical final
 cts: $(CTS_ODB)
 route: $(ROUTE_ODB)
 eco: $(ECO_ODB)
+electrical: $(ELECTRICAL_ODB)
 final: $(FINAL_DEF)
 
 .PHONY: all synth floorplan place picture ci-flow check-floorplan check-floorplan-faults check-sdc-faults check-layout-faults clean FORCE
@@ -104,7 +109,7 @@ $(STAMPS)/floorplan: $(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl fl
 	$(call stamp,$(FLOORPLAN_SETTINGS))
 
 $(STAMPS)/place: $(FLOORPLAN_ODB) $(SDC_ALL) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/reports.tcl flow/setup.tcl \
-    tools/tools.mk FORCE
+    tools/tools.mk $(PNR_HOOKS) FORCE
 	$(call stamp,$(PLACE_SETTINGS))
 
 CTS_SETTINGS := PLATFORM_DIR THREADS SIGNAL_LAYERS PLACE_DONT_USE CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW \
@@ -113,11 +118,11 @@ ROUTE_SETTINGS := PLATFORM_DIR THREADS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE
     HOLD_MARGIN HOLD_CELLS FILL_CELLS
 
 $(STAMPS)/cts: $(PLACED_ODB) $(SDC_ALL) flow/cts.tcl flow/clock_balance.tcl flow/modes.tcl flow/reports.tcl \
-    flow/scene_reports.tcl flow/setup.tcl tools/tools.mk FORCE
+    flow/scene_reports.tcl flow/setup.tcl tools/tools.mk $(PNR_HOOKS) FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(STAMPS)/route: $(CTS_ODB) $(SDC_ALL) flow/route.tcl flow/modes.tcl flow/scene_reports.tcl flow/setup.tcl \
-    tools/tools.mk FORCE
+    tools/tools.mk $(PNR_HOOKS) FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
 ECO_SETTINGS := PLATFORM_DIR THREADS PLACE_DONT_USE HOLD_CELLS FILL_CELLS ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
@@ -125,8 +130,14 @@ ECO_SETTINGS := PLATFORM_DIR THREADS PLACE_DONT_USE HOLD_CELLS FILL_CELLS ECO_RO
     CLOCK_DELAY_CELL SIGNAL_LAYERS
 
 $(STAMPS)/eco: $(ROUTE_ODB) $(ROUTE_SPEF) $(SDC_ALL) flow/eco.tcl flow/clock_align.tcl flow/modes.tcl flow/scene_reports.tcl \
-    flow/setup.tcl tools/tools.mk $(ROUTED_REPAIR_TCL) FORCE
+    flow/setup.tcl tools/tools.mk $(PNR_HOOKS) FORCE
 	$(call stamp,$(ECO_SETTINGS))
+
+ELECTRICAL_SETTINGS := PLATFORM_DIR THREADS PLACE_DONT_USE FILL_CELLS SIGNAL_LAYERS
+
+$(STAMPS)/electrical: $(ECO_ODB) $(ECO_SPEF) $(ECO_HOLD_BUFFERS) $(SDC_ALL) flow/electrical.tcl flow/modes.tcl flow/setup.tcl \
+    tools/tools.mk $(PNR_HOOKS) FORCE
+	$(call stamp,$(ELECTRICAL_SETTINGS))
 
 $(STAMPS)/picture: $(PLACED_DEF) flow/picture.tcl tools/tools.mk FORCE
 	$(call stamp,PICTURE_RESOLUTION)
@@ -165,17 +176,29 @@ $(ROUTE_SPEF): $(ROUTE_DEF) flow/extract.tcl flow/extraction.tcl
 	    || { tail -20 $(@D)/extract.log; exit 1; }
 
 # the last repair, a scripted stage on the routed database
-$(ECO_ODB) $(ECO_DEF) &: $(STAMPS)/eco
+$(ECO_ODB) $(ECO_DEF) $(ECO_HOLD_BUFFERS) &: $(STAMPS)/eco
 	@mkdir -p $(FLOW_DIR)/eco
 	STAGE_DIR=$(FLOW_DIR)/eco timeout 7200 $(call pnr_run,flow/eco.tcl) > $(FLOW_DIR)/eco/eco.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/eco/eco.log; exit 1; }
 	@cat $(FLOW_DIR)/eco/reports/scenes.txt
 
+# the repaired layout's parasitics as sign-off extracts them
+$(ECO_SPEF): $(ECO_DEF) flow/extract.tcl flow/extraction.tcl
+	EXTRACT_DEF=$(ECO_DEF) EXTRACT_SPEF=$@ $(TIMEOUT) $(call view_run,flow/extract.tcl) > $(@D)/extract.log 2>&1 \
+	    || { tail -20 $(@D)/extract.log; exit 1; }
+
+# slew and capacitance repaired on those parasitics
+$(ELECTRICAL_ODB) $(ELECTRICAL_DEF) &: $(STAMPS)/electrical
+	@mkdir -p $(FLOW_DIR)/electrical
+	STAGE_DIR=$(FLOW_DIR)/electrical $(TIMEOUT) $(call pnr_run,flow/electrical.tcl) > $(FLOW_DIR)/electrical/electrical.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/electrical/electrical.log; exit 1; }
+	@grep '^electrical:' $(FLOW_DIR)/electrical/electrical.log
+
 # the repaired layout as handed off, with the chain-group map of the scan step
-$(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_MAP) &: $(ECO_ODB) $(ECO_DEF) $(SCAN_MAP) flow/chain_map.py
+$(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_MAP) &: $(ELECTRICAL_ODB) $(ELECTRICAL_DEF) $(SCAN_MAP) flow/chain_map.py
 	@mkdir -p $(FINAL_DIR)/handoff $(FINAL_DIR)/reports
-	cp $(FLOW_DIR)/eco/acu.odb $(FLOW_DIR)/eco/acu.def $(FLOW_DIR)/eco/acu.v $(FINAL_DIR)/
-	cp $(FLOW_DIR)/eco/reports/hold_buffers.txt $(FINAL_DIR)/reports/
+	cp $(FLOW_DIR)/electrical/acu.odb $(FLOW_DIR)/electrical/acu.def $(FLOW_DIR)/electrical/acu.v $(FINAL_DIR)/
+	cp $(FLOW_DIR)/electrical/reports/hold_buffers.txt $(FINAL_DIR)/reports/
 	python3 flow/chain_map.py $(SCAN_MAP) $(FINAL_DEF) $(FINAL_MAP)
 
 # picture of the final layout, for the records in runs/

@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 set_dont_use [split $::env(PLACE_DONT_USE)]
-set_opt_config -keep_port_buffers 1
+source $::env(PNR_HOOKS)
+keep_port_buffers
 
 # The trees are built in functional mode, where both clocks reach every
 # register through the group multiplexers.
@@ -31,9 +32,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SLEW) \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+build_clock_trees $::env(CTS_ROOT_BUFFER) $::env(CTS_BUFFERS) $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW) \
+    $::env(CTS_CLUSTER_SIZE)
 
 # each macro clock pin on the nearest ungated leaf of its own root
 proc leaf_nets {root} {

@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 set_dont_use [split $::env(PLACE_DONT_USE)]
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-set_opt_config -keep_port_buffers 1
+source $::env(PNR_HOOKS)
+keep_port_buffers
 source [file join [file dirname [info script]] modes.tcl]
 
 # The repair needs the sites that the fillers hold.
@@ -40,7 +41,7 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
     -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] -verbose 1
 
-source $::env(ROUTED_REPAIR_TCL)
+repair_routed $::env(ECO_ROUNDS) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $extraction
 
 # hold buffers of the routing stage and those the repair added
 set listing [open $reports/hold_buffers.txt w]

@@ -8,7 +8,7 @@ foreach file [corner_libraries FF] {
 }
 
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 # The platform gives M8 and M9 no resistance, which stops grid analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

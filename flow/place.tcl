@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 set_dont_use [split $::env(PLACE_DONT_USE)]
+source $::env(PNR_HOOKS)
 
 source [file join [file dirname [info script]] scan_swap.tcl]
 buffer_ports
@@ -29,11 +30,10 @@ file mkdir $out/handoff
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect
 
-# repair and legalization
-# scan_en and test_mode are under case analysis, which repair leaves
-# unbuffered unless told; scan_en reaches every flop.
+# repair and legalization, with buffer trees on the case-analysis ports too,
+# since scan_en reaches every flop
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_ports
 detailed_placement
 check_placement -verbose
 

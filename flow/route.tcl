@@ -7,7 +7,8 @@ file mkdir $reports
 set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 set_dont_use [split $::env(PLACE_DONT_USE)]
-set_opt_config -keep_port_buffers 1
+source $::env(PNR_HOOKS)
+keep_port_buffers
 source [file join [file dirname [info script]] modes.tcl]
 
 # M8 and M9 carry only the supplies.
