@@ -51,6 +51,7 @@ ROUTE_HOLD_BUFFERS := $(FLOW_DIR)/route/reports/hold_buffers.txt
 ECO_ODB := $(FLOW_DIR)/eco/acu.odb
 ECO_DEF := $(FLOW_DIR)/eco/acu.def
 ECO_SPEF := $(FLOW_DIR)/eco/acu_extracted.spef
+ECO_LIMITS := $(FLOW_DIR)/eco/limits.txt
 ECO_HOLD_BUFFERS := $(FLOW_DIR)/eco/reports/hold_buffers.txt
 ELECTRICAL_ODB := $(FLOW_DIR)/electrical/acu.odb
 ELECTRICAL_DEF := $(FLOW_DIR)/electrical/acu.def
@@ -135,7 +136,7 @@ $(STAMPS)/eco: $(ROUTE_ODB) $(ROUTE_SPEF) $(SDC_ALL) flow/eco.tcl flow/clock_ali
 
 ELECTRICAL_SETTINGS := PLATFORM_DIR THREADS PLACE_DONT_USE FILL_CELLS SIGNAL_LAYERS
 
-$(STAMPS)/electrical: $(ECO_ODB) $(ECO_SPEF) $(ECO_HOLD_BUFFERS) $(SDC_ALL) flow/electrical.tcl flow/modes.tcl flow/setup.tcl \
+$(STAMPS)/electrical: $(ECO_ODB) $(ECO_LIMITS) $(ECO_HOLD_BUFFERS) $(SDC_ALL) flow/electrical.tcl flow/modes.tcl flow/setup.tcl \
     tools/tools.mk $(PNR_HOOKS) FORCE
 	$(call stamp,$(ELECTRICAL_SETTINGS))
 
@@ -187,7 +188,13 @@ $(ECO_SPEF): $(ECO_DEF) flow/extract.tcl flow/extraction.tcl
 	EXTRACT_DEF=$(ECO_DEF) EXTRACT_SPEF=$@ $(TIMEOUT) $(call view_run,flow/extract.tcl) > $(@D)/extract.log 2>&1 \
 	    || { tail -20 $(@D)/extract.log; exit 1; }
 
-# slew and capacitance repaired on those parasitics
+# the drivers of slew and capacitance misses on those parasitics, by the open
+# timer, and their repair
+$(ECO_LIMITS): $(ECO_DEF) $(ECO_SPEF) $(SDC_ALL) flow/limits.tcl flow/setup.tcl
+	LIMITS_DEF=$(ECO_DEF) LIMITS_SPEF=$(ECO_SPEF) LIMITS_LIST=$@ $(TIMEOUT) $(call view_run,flow/limits.tcl) > $(@D)/limits.log 2>&1 \
+	    || { tail -20 $(@D)/limits.log; exit 1; }
+	@grep '^limits:' $(@D)/limits.log
+
 $(ELECTRICAL_ODB) $(ELECTRICAL_DEF) &: $(STAMPS)/electrical
 	@mkdir -p $(FLOW_DIR)/electrical
 	STAGE_DIR=$(FLOW_DIR)/electrical $(TIMEOUT) $(call pnr_run,flow/electrical.tcl) > $(FLOW_DIR)/electrical/electrical.log 2>&1 \

@@ -216,9 +216,15 @@ the clk_sm tree (a clock gate, a leaf buffer or a memory's buffer) with the
 median register, moves a late branch up the tree and gives an early one a
 delay buffer, then sets the clk_fab delay chain against its shift group.
 The nets that changed are routed again, and the placer's repair runs on its
-own extraction for a few rounds, each kept only if it gains. Each stage
-writes reports/scenes.txt, the worst setup and hold of every scene on its
-own parasitics.
+own extraction for a few rounds, each kept only if it gains. The scan_en
+tree is under case analysis in every mode, so no repair after placement
+looks at its slews, while sign-off checks them on the routed wires. So
+flow/electrical.tcl reads the open extractor's parasitics of the repaired
+layout once more, repairs slew and capacitance with the case-analysis
+ports included, and routes again the nets of every cell that changed. Each stage up to the repair writes
+reports/scenes.txt, the worst setup and hold of every scene on its own
+parasitics, and the last one writes reports/limits_before.rpt, the slew
+and capacitance misses that it found.
 
 
 Scan swap

@@ -1,10 +1,12 @@
 # Slew and capacitance repaired on the open extractor's parasitics
 #
-# The repair stage's last reroute can send a few nets round congestion after
-# the placer's last extraction, and sign-off then reads slews that no stage
-# saw (R08: three nets of repair inverters, up to 0.50 ns against 0.32). This
-# stage reads the repaired layout's parasitics as sign-off extracts them,
-# repairs the limits, and routes only what changed.
+# The scan_en tree is under case analysis in every mode, so the repairs
+# after placement never looked at its slews again, while sign-off checks
+# them on the routed wires (R08: three nets of the tree, up to 0.50 ns
+# against 0.32). The placer's timer reads no miss there even on sign-off's
+# parasitics, so the open timer lists the drivers of every miss
+# (flow/limits.tcl), and this stage gives each a stronger cell of its kind,
+# with a quarter to spare, and routes only what changed.
 source [file join [file dirname [info script]] setup.tcl]
 read_db $::env(ECO_ODB)
 set out $::env(STAGE_DIR)
@@ -16,7 +18,6 @@ set_dont_use [split $::env(PLACE_DONT_USE)]
 source $::env(PNR_HOOKS)
 keep_port_buffers
 source [file join [file dirname [info script]] modes.tcl]
-read_spef $::env(ECO_SPEF)
 
 remove_fillers
 set before [dict create]
@@ -24,9 +25,43 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-report_check_types -max_slew -max_capacitance -violators > $reports/limits_before.rpt
+# the drive of each listed cell times its ratio, and a quarter more
+proc drive {master} {
+    if {![regexp {^[A-Z]+x(\d+)f?_} $master -> strength]} { return 0 }
+    return $strength
+}
+set resized 0
+set list [open $::env(ECO_LIMITS)]
+foreach line [split [read $list] \n] {
+    if {[llength $line] != 3} continue
+    lassign $line name master ratio
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "electrical: $name of the list is not in the layout" }
+    if {![regexp {^([A-Z]+)x\d+f?_ASAP7_75t_(R|L|SL)$} $master -> kind vt]} {
+        puts "electrical: $name is a $master, which has no stronger cell of its kind"
+        continue
+    }
+    set need [expr {[drive $master] * $ratio * 1.25}]
+    set choice ""
+    foreach candidate [lsort -command {apply {{a b} {expr {[drive $a] - [drive $b]}}}} \
+        [lmap lib_cell [get_lib_cells */${kind}x*_ASAP7_75t_$vt] { get_name $lib_cell }]] {
+        if {[regexp {xp|x1p} $candidate] || [drive $candidate] <= [drive $master]} continue
+        set choice $candidate
+        if {[drive $candidate] >= $need} break
+    }
+    if {$choice eq ""} {
+        puts "electrical: $name has no stronger $kind than $master"
+        continue
+    }
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $choice]
+    incr resized
+    puts [format "electrical: %s from %s to %s for %.2f times its limit" $name $master $choice $ratio]
+}
+close $list
+puts "electrical: $resized cells resized"
+
 global_route -start_incremental
-repair_design
 detailed_placement
 
 # Every net of a cell that is new, resized or moved is routed again.
