@@ -26,6 +26,13 @@ R06   repair stage with the clocks      routed    +6.7      0.0        +7.7   0 
 R07   clean rebuild with buffered test  routed    +21.8     0.0        +8.1   0        0     18,497 um2
       clocks and aligned clocks,
       25ff15a
+R08   repair stage with the clocks      routed    +21.8     0.0        +8.1   0        0     18,496 um2
+      aligned on sign-off's
+      parasitics, on R07's routing,
+      6a8a78c
+R09   rebuild from synthesis with the   routed    +21.8     0.0        +8.1   0        0     18,496 um2
+      placer's hooks, and the slew
+      stage, 5cb5622
 ===== ================================= ========= ========= ========== ====== ======== ===== ===========
 
 From R04 on, WNS, TNS and hold are the worst over the three modes at SS and
@@ -51,9 +58,16 @@ Records
   sign-off logs.
 * r07_clean_rebuild.rst: a rebuild from synthesis with the test clocks
   buffered and the clocks aligned, and the project's targets on it.
+* r08_clock_alignment.rst: why the clock alignment and the skew check
+  missed sign-off's parasitics, the repair stage on the open extractor's
+  file, the targets, and the whole sign-off run of that layout;
+  r08_signoff_func.txt and r08_signoff_shift.txt are excerpts of its logs.
+* r09_slew_repair.rst: the rebuild that reproduced R08 stage by stage, the
+  slew stage on the open timer's list, and the sign-off checks that it
+  touches; r09_signoff_func.txt is an excerpt of that run.
 
 Picture
 -------
 
-acu_routed.png is R05's final layout, drawn from its DEF at 0.3 um a pixel
+acu_routed.png is R08's final layout (R09 differs in three cells), drawn from its DEF at 0.3 um a pixel
 with fill and supplies hidden. acu_placed.png is R02's placed design.
