@@ -54,7 +54,9 @@ Sign-off
 (excerpt in r09_signoff_func.txt). Electrical now passes every slew,
 capacitance and port item; its one failing item was the pending row of
 R05's test-clock buffer, which the run still read and which is gone.
-Slack (69 of 69), corners, parasitics, power, DRC and LVS pass. The static
+Slack (69 of 69; worst setup +20.8 ps in func at SS, worst hold +8.2 ps at
+FF), corners, parasitics, power, routing (no marker, no open or short),
+DRC and LVS pass. The static
 drop of the functional workload, which no earlier run had reached, fails
 on both rails:
 
@@ -81,6 +83,19 @@ first row lies at y = 50, so the strip's VSS current runs down to the
 straps at y = 43 to 57 through the M9 straps and the lower layers, and the
 bottom edge sees 40 mV. VDD peaks at 18 mV between the bumps at x = 125
 and 175, over regfile 2. The shift workload, at a fifth of the power,
-stays at 0.62%. The grid in the lower strip is the next change: more VSS
-strap metal below y = 43, and feed points along each pad's straps rather
-than on one line across them. Both rows are in signoff/pending.
+stays at 0.62%.
+
+The run's power is 172 mW, of which 122.9 mW in the twelve macros, against
+the specification's 76 mW (8 mW a bank, 3 mW a regfile). The sign-off
+command adds power.macro_mw to what the macro's Liberty states, and the
+kit's views state about 3.1 mW for each bank and 5.6 mW for each regfile in
+this workload, so the banks count about 11.1 mW and the regfiles 8.6 mW.
+The regfiles' own figure is already above the specification's, which no
+setting of power.macro_mw can bring down. The lower strip's four regfiles
+thus count 34 mW where the specification puts 12.
+
+Next: set the banks' power.macro_mw so that each bank counts the
+specification's 8 mW, settle how the regfiles are counted, and add VSS strap
+metal in the lower strip below y = 43, with feed points along each pad's
+straps rather than on one line across them. Both drop rows are in
+signoff/pending.
