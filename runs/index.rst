@@ -69,10 +69,11 @@ Records
   touches; r09_signoff_func.txt is an excerpt of that run.
 * r10_power_grid.rst: why the functional drop missed in the lower strip,
   the grid stage, the macro power settings, the drop of both workloads and
-  the whole functional run; r10_signoff_power_ir.txt and
-  r10_signoff_func.txt are excerpts of those runs.
-* signoff.csv: the main figures of the whole functional run on R10, written
-  by the sign-off command (``signoff run ... --record``); later runs compare
+  the whole runs of both variants; r10_signoff_power_ir.txt,
+  r10_signoff_func.txt and r10_signoff_shift.txt are excerpts of those
+  runs. The shift variant's whole run gives SIGNOFF PASS.
+* signoff.csv: the main figures of the whole runs on R10 (acu-func and
+  acu-shift), written by the sign-off command (``signoff run ... --record``); later runs compare
   their figures with it.
 
 Picture

@@ -98,7 +98,25 @@ minutes, because the two runs together left 6 GB of the machine's 47 free.
 The shift variant differs from the functional one only in its power and
 drop checks, which the run above with ``--only power,ir`` covers.
 
-Next: one whole run of each variant on R10 with the present settings, each
-to its verdict, one at a time and each about six and a half hours, with
-``--record`` again so that runs/signoff.csv gains the power and drop
-figures.
+Whole run of the shift variant
+------------------------------
+
+A whole run of the shift variant (``signoff run signoff/acu.toml -j 12
+-D variant=shift --record``) ran on R10 from 05:13 to 11:46 UTC on
+2026-12-21 with the settings of f186286, alone on the machine
+(r10_signoff_shift.txt). It ended in **SIGNOFF PASS**: 28 checks passed,
+and frozen, antenna, rebuilt, levels, faults and record had nothing to
+judge. The shift power is 19.1 mW, the drop passes on both rails, slack is
+69 of 69 (worst setup +20.0 ps, worst hold +8.2 ps), and DRC, LVS,
+routing, crossings and mutants (27 of 30, the same five survivors as
+before) pass. The run added its 21 figures to runs/signoff.csv.
+
+At 12 cores the run took no less time than at 6. The command lets large
+steps run side by side only while its memory estimates fit, so at most two
+timing audits ran at once (shift and capture, then func), and they set
+the run's length.
+
+Next: one whole run of the functional variant on R10 with the present
+settings (befcb64 and later), to its verdict, so that each workload has a
+SIGNOFF PASS of its own. Its power and drop checks already pass on this
+layout with ``--only power,ir``.
