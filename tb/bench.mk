@@ -3,7 +3,7 @@
 
 BENCH_DIR      := build/bench
 BENCH_SOURCES  := model/acu_ref.sv tb/acu_tb.sv
-BENCH_INCLUDES := tb/acu_tests.sv
+BENCH_INCLUDES := tb/acu_tests.sv tb/acu_pins.sv
 BENCH_DESIGN    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
                   model/macros/fakeram7_256x256.v model/macros/fakeregfile_128x64.v
 BENCH_CELLS    := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
