@@ -827,6 +827,9 @@
 
     test_mode_resets();
     readback(rows, 8'hff);
+
+    // idle after test mode
+    cycles(IDLE_CYCLES + 24);
   endtask
 
   // ====================================================================
