@@ -392,11 +392,11 @@ shows at the ports, so the testbench checks it at the pins of the gate cells
   was requested just before the reset still takes that copy, and it must
   carry the counts from before the reset, which a count read during the
   reset returns.
-* An idle unit selects no SRAM (``ce_in`` of each bank, ``ren_in`` and
-  ``wen_in`` of each register file are low) and keeps every clock gate
-  closed. The exceptions are the two gates of the count snapshot, because the
-  snapshot is taken at least once every 32 clk_fab cycles while both domains
-  run.
+* An idle unit selects no SRAM (``ce_in`` and ``we_in`` of each bank,
+  ``ren_in`` and ``wen_in`` of each register file are low) and keeps every
+  clock gate closed. The exceptions are the two gates of the count snapshot,
+  because the snapshot is taken at least once every 32 clk_fab cycles while
+  both domains run.
 
 The unit is idle once all of the following have held for 16 clk_sm cycles,
 the longest a setting written over the AHB takes to reach the clk_sm domain:
