@@ -406,8 +406,9 @@ bench,coverage,mutants`` on the bench with the pin checks.
 The four-state runs took 27.7 s before the pin checks, on the same machine.
 A checker bound to the clock-gate cell slows the four-state simulator's model
 of that cell about threefold, even an empty one, so ``warp_groups`` alone
-went from 9 s to 29 s. Only ``make bench`` and the sign-off hold the runs to
-40 s, and both stay well below it.
+went from 9 s to 29 s. In Verilator the checks cost about 15% (15.6 s
+before and 18.0 s after, run back to back). Only ``make bench`` and the
+sign-off hold the runs to 40 s, and both stay well below it.
 
 One piece of RTL is excluded from coverage in ``signoff/acu.toml``: the clamp
 that keeps a tracker group count from going below zero. Each event that
