@@ -21,8 +21,9 @@ Command                   What it does
 ``make bench``            builds with Verilator in ``build/bench/default`` and
                           runs every line of ``tb/runs.txt``; fails when a run
                           fails or the runs take more than 40 s together
-``make bench-four-state`` the same runs in the four-state simulator; its command
-                          comes from ``four_state_run`` in ``tools/tools.mk``
+``make bench-four-state`` the same runs in the four-state simulator, also held
+                          to 40 s; its command comes from ``four_state_run`` in
+                          ``tools/tools.mk``
 ``make bench-lanes4``     builds with ``LANES_PER_REQ`` = 4 (``-G`` on the bench
 ``make bench-lanes8``     top, passed on to the design) and runs
                           ``tb/runs-lanes.txt``
@@ -161,7 +162,8 @@ The specification's rules for the clock gates and the SRAM selects
 clock-gate cell ``ICGx1_ASAP7_75t_R`` (185) and of the two macros (eight
 banks, four register files). These cells keep their module names and pins in
 the RTL, in the flattened RTL of the mutant check and in the netlists, so the
-checkers name no design module. Once a cycle, at its sample point, the bench
+checkers name no design module (the four-state build binds to the gate's
+wrapper instead, for speed, as Coverage and mutants below explains). Once a cycle, at its sample point, the bench
 tells them the mode, whether each reset input is held, and whether the unit
 is idle. A checker that finds a rule broken queues a message with its
 instance path, and the bench reports it as ``BENCH FAIL``.
@@ -395,7 +397,7 @@ mutants, all modules       30 of 30           ``build/signoff/tb-mut``
 mutants, control logic     20 of 20           ``build/signoff/tb-mut``
 twelve runs, sign-off      13.1 s             ``build/signoff/tb-mut``
 twelve runs, Verilator     16.4 s             ``make bench``
-twelve runs, four-state    51.2 s             ``make bench-four-state``
+twelve runs, four-state    24.0 s             ``make bench-four-state``
 ========================== ================== ============================
 
 The run times were taken on a shared machine with other jobs running, so they
@@ -405,10 +407,16 @@ bench,coverage,mutants`` on the bench with the pin checks.
 
 The four-state runs took 27.7 s before the pin checks, on the same machine.
 A checker bound to the clock-gate cell slows the four-state simulator's model
-of that cell about threefold, even an empty one, so ``warp_groups`` alone
-went from 9 s to 29 s. In Verilator the checks cost about 15% (15.6 s
-before and 18.0 s after, run back to back). Only ``make bench`` and the
-sign-off hold the runs to 40 s, and both stay well below it.
+of that cell about threefold, even an empty one (``warp_groups`` alone went
+from 9 s to 29 s, and the twelve runs to 51.2 s). The four-state build
+therefore defines ``ACU_PINS_ON_WRAPPER``, which binds the same checker to
+the gate's wrapper and reads the pins of its cell, and the runs take 24.0 s.
+The cell binding stays the default, because the mutant check flattens the
+wrappers away: with the wrapper binding, survivors 8, 91 and 94 came back
+(``build/signoff/tb-mut2``). The hand-applied mutants 8, 91 and 94 fail
+every run in four states with either binding. In Verilator the checks cost
+about 15% (15.6 s before and 18.0 s after, run back to back). ``make bench``,
+``make bench-four-state`` and the sign-off hold the runs to 40 s.
 
 One piece of RTL is excluded from coverage in ``signoff/acu.toml``: the clamp
 that keeps a tracker group count from going below zero. Each event that

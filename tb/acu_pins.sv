@@ -128,6 +128,14 @@ module acu_regfile_pins (
     end
 endmodule
 
+// The four-state simulator runs its model of the cell about three times
+// slower with anything bound to it, so its build binds the same checker to
+// the wrapper instead. The mutant check flattens the wrappers away and needs
+// the cell.
+`ifdef ACU_PINS_ON_WRAPPER
+bind acu_clock_gate acu_gate_pins u_pins (.CLK(u_cell.CLK), .ENA(u_cell.ENA), .SE(u_cell.SE));
+`else
 bind ICGx1_ASAP7_75t_R acu_gate_pins u_pins (.CLK(CLK), .ENA(ENA), .SE(SE));
+`endif
 bind fakeram7_256x256 acu_bank_pins u_pins (.ce_in(ce_in), .we_in(we_in));
 bind fakeregfile_128x64 acu_regfile_pins u_pins (.ren_in(ren_in), .wen_in(wen_in));

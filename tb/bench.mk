@@ -60,7 +60,7 @@ $(BENCH_DIR)/four_state.f: $(BENCH_SOURCES) $(BENCH_INCLUDES) $(BENCH_DESIGN) de
 	@for cells in $(BENCH_CELLS); do test -f $$cells || { echo "bench: no cell models at $$cells"; exit 1; }; done
 	@test -n '$(BENCH_LANES)' || { echo "bench: no LANES_PER_REQ default in rtl/acu.v"; exit 1; }
 	@mkdir -p $(@D)
-	printf '%s\n' +incdir+tb +incdir+model +define+ACU_LANES_PER_REQ=$(BENCH_LANES) $(foreach cells,$(BENCH_CELLS),"-v $(cells)") \
+	printf '%s\n' +incdir+tb +incdir+model +define+ACU_LANES_PER_REQ=$(BENCH_LANES) +define+ACU_PINS_ON_WRAPPER $(foreach cells,$(BENCH_CELLS),"-v $(cells)") \
 	  $(BENCH_SOURCES) $(BENCH_DESIGN) > $@
 
 .PHONY: bench bench-four-state bench-lanes4 bench-lanes8
@@ -75,4 +75,4 @@ bench-lanes4 bench-lanes8: bench-lanes%: $(BENCH_DIR)/lanes%/Vacu_tb
 # four_state_run comes from the simulator's settings in tools/
 bench-four-state: $(BENCH_DIR)/four_state.f
 	@test -n '$(call four_state_run,x,y)' || { echo "bench: four_state_run is not defined"; exit 1; }
-	$(call bench_runs,$(call four_state_run,$<,acu_tb),$(BENCH_DIR)/logs-four-state,tb/runs.txt,0)
+	$(call bench_runs,$(call four_state_run,$<,acu_tb),$(BENCH_DIR)/logs-four-state,tb/runs.txt,$(BENCH_SECONDS))
