@@ -6,10 +6,13 @@
 // package, and in the cycles that have something to check (a reset held or
 // an idle unit) it toggles strobe. The checkers sample their pins on that
 // toggle and queue failures, which the bench reports at its next sample.
+// The mode flags are followed on every change instead, because the
+// functional clocks may be stopped in test mode.
 package acu_pins_pkg;
   bit      strobe = 1'b0;
   int      cycle = 0;
   bit      functional = 1'b0;
+  bit      test = 1'b0;
   bit      sm_held = 1'b0;
   bit      fab_held = 1'b0;
   bit      idle = 1'b0;
@@ -17,6 +20,7 @@ package acu_pins_pkg;
   string   failures[$];
   int      gates = 0;
   int      macros = 0;
+  int      test_events = 0;
 
   function automatic bit path_has(string path, string part);
     for (int i = 0; i + part.len() <= path.len(); i++)
@@ -27,6 +31,10 @@ package acu_pins_pkg;
 
   function automatic void report(string path, string text);
     failures.push_back($sformatf("%s %s in cycle %0d", path, text, cycle));
+  endfunction
+
+  function automatic void report_now(string path, string text);
+    failures.push_back($sformatf("%s %s at %0.3f ns", path, text, $realtime));
   endfunction
 endpackage
 
@@ -94,6 +102,7 @@ module acu_bank_pins (
 
   string path;
   bit    reported = 1'b0;
+  bit    test_reported = 1'b0;
 
   initial begin
     path = $sformatf("%m");
@@ -105,6 +114,15 @@ module acu_bank_pins (
       report(path, $sformatf("is selected in an idle unit (ce_in %b, we_in %b)", ce_in, we_in));
       reported = 1'b1;
     end
+
+  always @(ce_in or we_in or test)
+    if (test) begin
+      test_events++;
+      if ((ce_in !== 1'b0 || we_in !== 1'b0) && !test_reported) begin
+        report_now(path, $sformatf("is selected in test mode (ce_in %b, we_in %b)", ce_in, we_in));
+        test_reported = 1'b1;
+      end
+    end
 endmodule
 
 module acu_regfile_pins (
@@ -115,6 +133,7 @@ module acu_regfile_pins (
 
   string path;
   bit    reported = 1'b0;
+  bit    test_reported = 1'b0;
 
   initial begin
     path = $sformatf("%m");
@@ -125,6 +144,15 @@ module acu_regfile_pins (
     if (idle && (ren_in !== 1'b0 || wen_in !== 1'b0) && !reported) begin
       report(path, $sformatf("is enabled in an idle unit (ren_in %b, wen_in %b)", ren_in, wen_in));
       reported = 1'b1;
+    end
+
+  always @(ren_in or wen_in or test)
+    if (test) begin
+      test_events++;
+      if ((ren_in !== 1'b0 || wen_in !== 1'b0) && !test_reported) begin
+        report_now(path, $sformatf("is enabled in test mode (ren_in %b, wen_in %b)", ren_in, wen_in));
+        test_reported = 1'b1;
+      end
     end
 endmodule
 

@@ -205,10 +205,12 @@ module acu_tb #(
     drain_model_errors();
     drain_pin_failures();
     $display("checked: %s", model.summary());
-    $display("checked: pins of %0d clock gates and %0d macros, %0d idle cycles", acu_pins_pkg::gates,
-             acu_pins_pkg::macros, idle_checked);
+    $display("checked: pins of %0d clock gates and %0d macros, %0d idle cycles, %0d test-mode cycles (%0d macro events)",
+             acu_pins_pkg::gates, acu_pins_pkg::macros, idle_checked, test_cycles, acu_pins_pkg::test_events);
     if (acu_pins_pkg::macros == 0)
       fail("no macro bound to a pin checker");
+    if (test_mode_entered && (test_cycles == 0 || acu_pins_pkg::test_events == 0))
+      fail("test mode entered but no SRAM select checked in it");
     $display("FIGURE cycles %0d", edge_count);
     if (errors == 0)
       $display("BENCH PASS");
@@ -958,9 +960,23 @@ module acu_tb #(
   always @(test_mode or scan_en or sm_reset_acted)
     acu_pins_pkg::functional = test_mode === 1'b0 && scan_en === 1'b0 && sm_reset_acted;
 
+  // SRAM selects in test mode, armed by enter_test_mode and leave_test_mode
+  bit first_reset_acted = 1'b0;
+  bit test_mode_entered = 1'b0;
+  int test_cycles = 0;
+
+  always @(posedge sm_reset_acted)
+    first_reset_acted = 1'b1;
+
+  always @(posedge tclk0)
+    if (acu_pins_pkg::test)
+      test_cycles++;
+
   function automatic void sample_pins(int now);
     bit functional = acu_pins_pkg::functional;
     drain_pin_failures();
+    if (acu_pins_pkg::test)
+      test_cycles++;
     quiet_cycles = (functional && unit_quiet()) ? quiet_cycles + 1 : 0;
     acu_pins_pkg::cycle = now;
     acu_pins_pkg::sm_held = sm_rst_n === 1'b0 && sm_low_edges >= 2;

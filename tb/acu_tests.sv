@@ -712,6 +712,23 @@
     #20.0;
   endtask
 
+  // The select check is armed 1 ns after test_mode rises, when the selects
+  // have followed it, and disarmed before test_mode falls, because a select
+  // may rise in the same time step.
+  task automatic enter_test_mode();
+    test_mode = 1'b1;
+    test_mode_entered = 1'b1;
+    #1.0;
+    acu_pins_pkg::test = first_reset_acted;
+    #9.0;
+  endtask
+
+  task automatic leave_test_mode();
+    acu_pins_pkg::test = 1'b0;
+    test_mode = 1'b0;
+    #10.0;
+  endtask
+
   task automatic resets_after_test_mode();
     assert_sm_reset();
     assert_fab_reset();
@@ -744,8 +761,7 @@
 
   task automatic test_mode_resets();
     stop_functional_clocks();
-    test_mode = 1'b1;
-    #10.0;
+    enter_test_mode();
     check_test_mode_ports("clocks stopped");
     sm_rst_n = 1'b0;
     #5.0;
@@ -770,8 +786,7 @@
     end
     stop_functional_clocks();
     check_test_mode_ports("clocks stopped after running");
-    test_mode = 1'b0;
-    #10.0;
+    leave_test_mode();
     resets_after_test_mode();
   endtask
 
@@ -787,8 +802,7 @@
 
     // stop the functional clocks low, then enter shift
     stop_functional_clocks();
-    test_mode = 1'b1;
-    #10.0;
+    enter_test_mode();
     scan_en = 1'b1;
     scan_in = '0;
     #10.0;
@@ -808,8 +822,7 @@
     // leave test mode with every clock stopped, then reset both domains
     scan_en = 1'b0;
     #10.0;
-    test_mode = 1'b0;
-    #10.0;
+    leave_test_mode();
     resets_after_test_mode();
 
     // the banks kept their contents
