@@ -759,6 +759,29 @@
       fail($sformatf("test mode, %s: ahb_hreadyout %b with fab_rst_n %b", when, ahb_hreadyout, fab_rst_n));
   endfunction
 
+  // LSU reads and writes on every bank and stale L1 beats on every tag
+  // parity, so that each bank and pending-table macro is asked for in test
+  // mode. The model is off in test mode and takes none of it. The writes
+  // must not land, which the readback after the resets shows.
+  task automatic traffic_in_test_mode(int count);
+    for (int k = 0; k < count; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        lsu_queue[b].delete();
+        lsu_queue[b].push_back('{write: k[0], row: 8'h40 + k[1], half: k[2], data: {4{random_word()}}, mask: '1});
+      end
+      l1_current = '{tag: k, half: k[1], due: 0, junk: 1'b1, line: '0};
+      l1_presenting = 1'b1;
+      @(posedge clk_sm);
+      #(period_ns * 0.3);
+    end
+
+    // drain
+    for (int b = 0; b < BANKS; b++)
+      lsu_queue[b].delete();
+    l1_presenting = 1'b0;
+    cycles(8);
+  endtask
+
   task automatic test_mode_resets();
     stop_functional_clocks();
     enter_test_mode();
@@ -784,6 +807,7 @@
       #(period_ns * 0.3);
       check_test_mode_ports("functional clocks running");
     end
+    traffic_in_test_mode(24);
     stop_functional_clocks();
     check_test_mode_ports("clocks stopped after running");
     leave_test_mode();
