@@ -163,10 +163,12 @@ clock-gate cell ``ICGx1_ASAP7_75t_R`` (185) and of the two macros (eight
 banks, four register files). These cells keep their module names and pins in
 the RTL, in the flattened RTL of the mutant check and in the netlists, so the
 checkers name no design module (the four-state build binds to the gate's
-wrapper instead, for speed, as Coverage and mutants below explains). Once a cycle, at its sample point, the bench
-tells them the mode, whether each reset input is held, and whether the unit
-is idle. A checker that finds a rule broken queues a message with its
-instance path, and the bench reports it as ``BENCH FAIL``.
+wrapper instead, for speed, as Coverage and mutants below explains). Once a
+cycle, at its sample point, the bench tells them whether each reset input is
+held and whether the unit is idle. The mode flags are kept in step with the
+ports instead, because the functional clocks may be stopped in test mode. A
+checker that finds a rule broken queues a message with its instance path,
+and the bench reports it as ``BENCH FAIL``.
 
 =========== ============================================= ========================
 Check       Rule at the pins                              Left out
@@ -182,6 +184,11 @@ idle        ``ENA`` and ``SE`` low at every gate,         ``u_ahb.u_hold_gate``
             ``ce_in`` and ``we_in`` low at every bank,    and ``u_ahb.u_snap_gate``,
             ``ren_in`` and ``wen_in`` low at every        which run the snapshot
             register file                                 while idle
+test mode   ``ce_in`` and ``we_in`` low at every bank,    none
+            ``ren_in`` and ``wen_in`` low at every
+            register file while ``test_mode`` is 1,
+            whatever ``scan_en`` is, checked on every
+            change of a pin or of the mode
 =========== ============================================= ========================
 
 A gate's domain is told by the period of its ``CLK`` at the start of the
@@ -198,8 +205,32 @@ cycle when both domains are out of reset, no port offers or has in flight a
 transfer, and the model has no copy or wait outstanding, and it is idle after
 16 quiet cycles. Every run is idle for about 90 cycles before its last count
 reads (180 in ``registers``), and ``shift_power`` ends with 40 idle cycles.
-The bench prints the gates and macros checked and the idle cycles, and it
-fails when no macro is bound, so that a bind that stops working shows.
+The test-mode check is armed 1 ns after ``test_mode`` rises, once the
+selects have followed it, and disarmed just before ``test_mode`` falls,
+because a select that was held off may rise in the same time step. It is not
+armed before the first reset of the run has acted. Only ``shift_power``
+enters test mode, twice: for the scan shift and for the resets in test mode.
+In the RTL the test clocks drive no flop, since the chains and their clock
+multiplexers are added after placement, so the shift alone leaves every
+select low whatever the RTL does with ``test_mode``. The run therefore keeps
+the functional clocks running for 24 more cycles in test mode while it
+presents LSU reads and writes on every bank and stale L1 beats, which ask
+for every bank and every register file. The model takes none of this, and
+the readback after the resets shows that the writes did not land.
+
+The bench prints the gates and macros checked, the idle cycles and the
+test-mode cycles (rising edges of ``tclk0`` or ``clk_sm`` while the check is
+armed, 1,045 in ``shift_power``), with the number of pin or mode changes the
+macro checkers saw in test mode. It fails when no macro is bound, so that a
+bind that stops working shows, and when a run enters test mode and checks
+nothing there.
+
+We tried the check on two copies of the RTL, one without the ``test_mode``
+term in the bank select (``rtl/acu_bank_ram.v``) and one without it in the
+register-file read select (``rtl/acu_regfile.v``). In four states
+``shift_power`` fails on each in its first cycle of traffic in test mode,
+with all eight banks reported as selected or all four register files as
+enabled. The other eleven runs pass, as they never enter test mode.
 
 Before the checks were written, we measured every gate over the twelve runs
 in four states. Every gate but the held copy's is open in every cycle of a
@@ -234,9 +265,10 @@ Run                Stimulus                                                     
                    at 0, 3.333 and 6.667 ns, 0, 0, 1, 1 on each chain input for test mode
                    1,000 periods; both resets; readback and one copy; then
                    ``test_mode`` 1 with the unit idle, each reset input
-                   pulsed with the clocks stopped, and 12 cycles of the
-                   functional clocks with both resets high; both resets,
-                   readback and 40 idle cycles
+                   pulsed with the clocks stopped, 12 cycles of the
+                   functional clocks with both resets high, and 24 more
+                   with LSU reads and writes on every bank and stale L1
+                   beats; both resets, readback and 40 idle cycles
 ``reset_sm``       random traffic with ``REQ_LIMIT`` 6 and ``COUNT_EN`` 0;      DR-4, R2-6, (e), count
                    ``sm_rst_n`` low for 24 cycles with requests, beats, LSU     read in reset, stale beat
                    reads and waits in flight; ``COPIES`` and ``STATUS`` read
@@ -492,8 +524,7 @@ What is not checked
 * Scan chains and capture mode: ``scan_out`` is 0 in the RTL, and the chains
   are checked by the shift simulation after stitching.
 * The clock-gate rules on the netlists, whose gates the sign-off's gate-level
-  simulation flattens into logic (see Pin checks), and the SRAM deselect in
-  test mode at the macro pins.
+  simulation flattens into logic (see Pin checks).
 * The clocks keep one phase relation; other phases of clk_fab against clk_sm are
   not tried.
 * A read in its data phase when the clk_fab reset asserts is not checked (see
