@@ -214,9 +214,10 @@ In the RTL the test clocks drive no flop, since the chains and their clock
 multiplexers are added after placement, so the shift alone leaves every
 select low whatever the RTL does with ``test_mode``. The run therefore keeps
 the functional clocks running for 24 more cycles in test mode while it
-presents LSU reads and writes on every bank and stale L1 beats, which ask
-for every bank and every register file. The model takes none of this, and
-the readback after the resets shows that the writes did not land.
+presents LSU reads and writes on every bank and stale L1 beats. These ask
+every bank for reads and writes and every register file for reads. The model
+takes none of this, and the readback after the resets shows that the writes
+did not land.
 
 The bench prints the gates and macros checked, the idle cycles and the
 test-mode cycles (rising edges of ``tclk0`` or ``clk_sm`` while the check is
@@ -230,7 +231,9 @@ term in the bank select (``rtl/acu_bank_ram.v``) and one without it in the
 register-file read select (``rtl/acu_regfile.v``). In four states
 ``shift_power`` fails on each in its first cycle of traffic in test mode,
 with all eight banks reported as selected or all four register files as
-enabled. The other eleven runs pass, as they never enter test mode.
+enabled. The other eleven runs pass, as they never enter test mode. A third
+copy, without the term in the bank write select, fails ``shift_power`` in
+the same way on ``we_in``.
 
 Before the checks were written, we measured every gate over the twelve runs
 in four states. Every gate but the held copy's is open in every cycle of a
@@ -242,7 +245,8 @@ cycles leave a wide margin.
 The sign-off's gate-level simulation flattens each netlist into logic and
 keeps only the macros as instances, so there the bench checks the macros
 alone and prints 0 clock gates. Every run passes on both netlists from all
-four starts (``build/signoff/tb-gatesim``). The gate checks run in the RTL,
+four starts (``build/signoff/tb-testmode``), and ``shift_power`` checks the
+test-mode rule there for the same 1,045 cycles. The gate checks run in the RTL,
 in four states and in the mutant check. The final netlist also has its gates
 resized to other drive strengths and threshold voltages (``ICGx8DC``,
 ``_L``, ``_SL`` and more), with the same 185 instance names. Only one of them
@@ -423,26 +427,26 @@ checks are part of ``make ci``.
 ========================== ================== ============================
 Figure                     Value              Run
 ========================== ================== ============================
-lines covered              100% (818 of 818)  ``build/signoff/tb-mut``
-branches covered           100% (344 of 344)  ``build/signoff/tb-mut``
-mutants, all modules       30 of 30           ``build/signoff/tb-mut``
-mutants, control logic     20 of 20           ``build/signoff/tb-mut``
-twelve runs, sign-off      13.1 s             ``build/signoff/tb-mut``
-twelve runs, Verilator     16.4 s             ``make bench``
-twelve runs, four-state    24.0 s             ``make bench-four-state``
+lines covered              100% (818 of 818)  ``build/signoff/tb-testmode``
+branches covered           100% (344 of 344)  ``build/signoff/tb-testmode``
+mutants, all modules       30 of 30           ``build/signoff/tb-testmode``
+mutants, control logic     20 of 20           ``build/signoff/tb-testmode``
+twelve runs, sign-off      14.5 s             ``build/signoff/tb-testmode``
+twelve runs, Verilator     18.1 s             ``make bench``
+twelve runs, four-state    24.8 s             ``make bench-four-state``
 ========================== ================== ============================
 
 The run times were taken on a shared machine with other jobs running, so they
-are upper figures. ``warp_groups`` takes about 10 s of the 16.4 s. The mutant
-figures come from ``signoff run signoff/acu.toml --only
-bench,coverage,mutants`` on the bench with the pin checks.
+are upper figures. ``warp_groups`` takes about 11 s of the 18.1 s. The
+sign-off figures come from ``signoff run signoff/acu.toml --only
+bench,coverage,mutants,gatesim`` on the bench with the test-mode check.
 
 The four-state runs took 27.7 s before the pin checks, on the same machine.
 A checker bound to the clock-gate cell slows the four-state simulator's model
 of that cell about threefold, even an empty one (``warp_groups`` alone went
 from 9 s to 29 s, and the twelve runs to 51.2 s). The four-state build
 therefore defines ``ACU_PINS_ON_WRAPPER``, which binds the same checker to
-the gate's wrapper and reads the pins of its cell, and the runs take 24.0 s.
+the gate's wrapper and reads the pins of its cell, and the runs took 24.0 s then.
 The cell binding stays the default, because the mutant check flattens the
 wrappers away: with the wrapper binding, survivors 8, 91 and 94 came back
 (``build/signoff/tb-mut2``). The hand-applied mutants 8, 91 and 94 fail
@@ -525,6 +529,11 @@ What is not checked
   are checked by the shift simulation after stitching.
 * The clock-gate rules on the netlists, whose gates the sign-off's gate-level
   simulation flattens into logic (see Pin checks).
+* The register files' write enables in test mode are checked, but nothing
+  asks for a write there. A pending-table row is written only when a copy's
+  request goes out, and ``shift_power`` sends no copy in test mode. With
+  ``test_mode`` dropped from the write select in a copy of the RTL,
+  ``shift_power`` still passes.
 * The clocks keep one phase relation; other phases of clk_fab against clk_sm are
   not tried.
 * A read in its data phase when the clk_fab reset asserts is not checked (see
