@@ -75,11 +75,40 @@ the cell binding, and only the four-state build defines
 ``ACU_PINS_ON_WRAPPER``. Mutants 8, 91 and 94 applied by hand to a copy of
 the RTL fail all twelve four-state runs with the wrapper binding.
 
+SRAM deselect in test mode
+--------------------------
+
+A fourth check holds every macro's selects low while ``test_mode`` is 1.
+In the RTL no flop follows the test clocks, so the shift alone never asks
+for a macro, and hand-made copies of the RTL without the ``~test_mode``
+term in the bank's or the regfile's read select first passed. So
+``shift_power`` now drives LSU reads and writes on every bank and stale L1
+beats for 24 cycles of test mode with the functional clock running, and its
+readback after the resets shows that no write landed. The shift window of
+the run, and so the shift power, is unchanged.
+
+==================================== ==========================================
+Hand-made change                     Result in four states
+==================================== ==========================================
+bank select without ``~test_mode``   ``shift_power`` fails at every bank
+bank write select without it         ``shift_power`` fails on ``we_in``
+regfile read select without it       ``shift_power`` fails at every regfile
+regfile write select without it      passes: no copy is sent in test mode, so
+                                     nothing asks for a pending-table write
+==================================== ==========================================
+
+``signoff run signoff/acu.toml -j 4 --only bench,coverage,mutants,gatesim``
+on the bench of f0f646a (tb-testmode) passes all four checks, again with
+100% of lines and branches and 30 of 30 and 20 of 20 mutants caught. The
+twelve runs take 18.1 s in Verilator and 24.8 s in four states.
+
 Not checked
 -----------
 
 The sign-off's gate-level simulation flattens the clock gates into logic,
-so on the netlists only the macro checks run. The SRAM deselect in test
-mode is not checked at the macro pins. The mutant check's own equivalence
-step still stops on an assertion in ``yosys-abc``, which no longer matters
-with no survivor.
+so on the netlists only the macro checks run. In the final netlist the
+flops follow the test clocks in test mode, so there the test-mode check
+watches the shift alone. The regfile's write select in test mode is never
+asked for by any run. The mutant check's own equivalence step still stops
+on an assertion in ``yosys-abc``, which no longer matters with no
+survivor.
