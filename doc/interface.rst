@@ -376,39 +376,6 @@ The chip's test controller stops all three test clocks low while ``scan_en``
 changes, and changes ``test_mode`` only with every clock stopped. After test
 mode, both resets must be applied before functional use.
 
-Clock gates and SRAM selects
-----------------------------
-
-In functional mode the flops are clock-gated with the kit's integrated
-clock-gate cell, and the SRAMs are selected only for an access. None of this
-shows at the ports, so the testbench checks it at the pins of the gate cells
-(``ENA``, ``SE``) and of the macros. The rules are:
-
-* The test enable ``SE`` of every clock gate is ``scan_en``, so it is low at
-  every gate in functional mode.
-* A domain's reset opens every clock gate of that domain (``ENA`` high), so
-  that gated flops are reset too. The one exception is the gate of the held
-  copy of the counts, which stays closed in a clk_sm reset. A snapshot that
-  was requested just before the reset still takes that copy, and it must
-  carry the counts from before the reset, which a count read during the
-  reset returns.
-* An idle unit selects no SRAM (``ce_in`` and ``we_in`` of each bank,
-  ``ren_in`` and ``wen_in`` of each register file are low) and keeps every
-  clock gate closed. The exceptions are the two gates of the count snapshot,
-  because the snapshot is taken at least once every 32 clk_fab cycles while
-  both domains run.
-
-The unit is idle once all of the following have held for 16 clk_sm cycles,
-the longest a setting written over the AHB takes to reach the clk_sm domain:
-
-* both domains are out of reset, and ``test_mode`` and ``scan_en`` are 0,
-* ``cp_valid``, ``lsu_valid``, ``l1_ret_valid`` and ``ahb_hsel`` are low, and
-  no AHB transfer is in its data phase,
-* ``lsu_rvalid``, ``l1_req_valid`` and ``rel_valid`` are low, no LSU read is
-  in flight and no L1 request is outstanding,
-* no wait is pending, and every copy accepted has been covered by a wait
-  that has released.
-
 Where requests meet
 -------------------
 

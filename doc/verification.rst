@@ -8,9 +8,7 @@ Both were written from the interface specification (doc/interface.rst) and the
 top's port list, without the units' RTL. The bench drives every port the way
 the SM, the L1, the LSU and the fabric would, and the model says what each
 output may do. The bench instantiates the design once as ``dut``, sets no
-parameter, never looks inside it, and writes no file. The only exception is
-a set of checkers bound to the kit's clock-gate cell and to the two macros
-(see Pin checks below).
+parameter, never looks inside it, and writes no file.
 
 Running
 -------
@@ -150,108 +148,6 @@ Checks in every run
 * In test mode (``shift_power``), with the unit idle, the ready outputs of a
   domain are low exactly while its reset input is low, whether the functional
   clocks are stopped or running, and the valid outputs stay low.
-* The clock-gate and SRAM-select rules at the pins of the cells, described
-  next.
-
-Pin checks
-----------
-
-The specification's rules for the clock gates and the SRAM selects
-(doc/interface.rst, Clock gates and SRAM selects) never show at the ports.
-``tb/acu_pins.sv`` therefore binds a checker to every instance of the kit's
-clock-gate cell ``ICGx1_ASAP7_75t_R`` (185) and of the two macros (eight
-banks, four register files). These cells keep their module names and pins in
-the RTL, in the flattened RTL of the mutant check and in the netlists, so the
-checkers name no design module (the four-state build binds to the gate's
-wrapper instead, for speed, as Coverage and mutants below explains). Once a
-cycle, at its sample point, the bench tells them whether each reset input is
-held and whether the unit is idle. The mode flags are kept in step with the
-ports instead, because the functional clocks may be stopped in test mode. A
-checker that finds a rule broken queues a message with its instance path,
-and the bench reports it as ``BENCH FAIL``.
-
-=========== ============================================= ========================
-Check       Rule at the pins                              Left out
-=========== ============================================= ========================
-test enable ``SE`` low at every gate while ``test_mode``  none
-            and ``scan_en`` are 0, checked on every
-            change of either
-reset       ``ENA`` or ``SE`` high at every gate of a     ``u_ahb.u_hold_gate``,
-            domain while its reset input is held, from    which keeps the counts
-            the second clock edge after it falls until    through a clk_sm reset
-            it rises
-idle        ``ENA`` and ``SE`` low at every gate,         ``u_ahb.u_hold_gate``
-            ``ce_in`` and ``we_in`` low at every bank,    and ``u_ahb.u_snap_gate``,
-            ``ren_in`` and ``wen_in`` low at every        which run the snapshot
-            register file                                 while idle
-test mode   ``ce_in`` and ``we_in`` low at every bank,    none
-            ``ren_in`` and ``wen_in`` low at every
-            register file while ``test_mode`` is 1,
-            whatever ``scan_en`` is, checked on every
-            change of a pin or of the mode
-=========== ============================================= ========================
-
-A gate's domain is told by the period of its ``CLK`` at the start of the
-run, since a checker bound to the cell cannot see which clock feeds it. Both
-resets are held together for about five checked cycles at the start of every
-run, and there no domain is needed. ``reset_sm``, ``reset_fab`` and the
-resets after test mode in ``shift_power`` add resets of one domain. Gates are
-left out by their instance path (``%m``), with patterns such as
-``u_ahb.u_hold_gate.`` that match the RTL's ``acu_tb.dut.u_ahb.u_hold_gate``
-as well as the flattened ``\u_ahb.u_hold_gate.u_cell``.
-
-The bench defines idle as the specification does: the unit is quiet in a
-cycle when both domains are out of reset, no port offers or has in flight a
-transfer, and the model has no copy or wait outstanding, and it is idle after
-16 quiet cycles. Every run is idle for about 90 cycles before its last count
-reads (180 in ``registers``), and ``shift_power`` ends with 40 idle cycles.
-The test-mode check is armed 1 ns after ``test_mode`` rises, once the
-selects have followed it, and disarmed just before ``test_mode`` falls,
-because a select that was held off may rise in the same time step. It is not
-armed before the first reset of the run has acted. Only ``shift_power``
-enters test mode, twice: for the scan shift and for the resets in test mode.
-In the RTL the test clocks drive no flop, since the chains and their clock
-multiplexers are added after placement, so the shift alone leaves every
-select low whatever the RTL does with ``test_mode``. The run therefore keeps
-the functional clocks running for 24 more cycles in test mode while it
-presents LSU reads and writes on every bank and stale L1 beats. These ask
-every bank for reads and writes and every register file for reads. The model
-takes none of this, and the readback after the resets shows that the writes
-did not land.
-
-The bench prints the gates and macros checked, the idle cycles and the
-test-mode cycles (rising edges of ``tclk0`` or ``clk_sm`` while the check is
-armed, 1,045 in ``shift_power``), with the number of pin or mode changes the
-macro checkers saw in test mode. It fails when no macro is bound, so that a
-bind that stops working shows, and when a run enters test mode and checks
-nothing there.
-
-We tried the check on two copies of the RTL, one without the ``test_mode``
-term in the bank select (``rtl/acu_bank_ram.v``) and one without it in the
-register-file read select (``rtl/acu_regfile.v``). In four states
-``shift_power`` fails on each in its first cycle of traffic in test mode,
-with all eight banks reported as selected or all four register files as
-enabled. The other eleven runs pass, as they never enter test mode. A third
-copy, without the term in the bank write select, fails ``shift_power`` in
-the same way on ``we_in``.
-
-Before the checks were written, we measured every gate over the twelve runs
-in four states. Every gate but the held copy's is open in every cycle of a
-held reset, and only the snapshot's two gates open in an idle unit. The
-tracker's 48 warp gates and the banks are closed from the first quiet cycle
-on, and every other gate and the register files from the second, so the 16
-cycles leave a wide margin.
-
-The sign-off's gate-level simulation flattens each netlist into logic and
-keeps only the macros as instances, so there the bench checks the macros
-alone and prints 0 clock gates. Every run passes on both netlists from all
-four starts (``build/signoff/tb-testmode``), and ``shift_power`` checks the
-test-mode rule there for the same 1,045 cycles. The gate checks run in the RTL,
-in four states and in the mutant check. The final netlist also has its gates
-resized to other drive strengths and threshold voltages (``ICGx8DC``,
-``_L``, ``_SL`` and more), with the same 185 instance names. Only one of them
-is still ``ICGx1_ASAP7_75t_R``, so a simulation of that netlist with the
-kit's cell models would check that one gate alone.
 
 Runs
 ----
@@ -269,10 +165,9 @@ Run                Stimulus                                                     
                    at 0, 3.333 and 6.667 ns, 0, 0, 1, 1 on each chain input for test mode
                    1,000 periods; both resets; readback and one copy; then
                    ``test_mode`` 1 with the unit idle, each reset input
-                   pulsed with the clocks stopped, 12 cycles of the
-                   functional clocks with both resets high, and 24 more
-                   with LSU reads and writes on every bank and stale L1
-                   beats; both resets, readback and 40 idle cycles
+                   pulsed with the clocks stopped, and 12 cycles of the
+                   functional clocks with both resets high; both resets and
+                   readback
 ``reset_sm``       random traffic with ``REQ_LIMIT`` 6 and ``COUNT_EN`` 0;      DR-4, R2-6, (e), count
                    ``sm_rst_n`` low for 24 cycles with requests, beats, LSU     read in reset, stale beat
                    reads and waits in flight; ``COPIES`` and ``STATUS`` read
@@ -424,35 +319,23 @@ constant or register changed) that some run must catch: 30 over all modules,
 of which 26 are needed, and 20 in control logic, of which 14 are needed. Both
 checks are part of ``make ci``.
 
-========================== ================== ============================
+========================== ================== =====================
 Figure                     Value              Run
-========================== ================== ============================
-lines covered              100% (818 of 818)  ``build/signoff/tb-testmode``
-branches covered           100% (344 of 344)  ``build/signoff/tb-testmode``
-mutants, all modules       30 of 30           ``build/signoff/tb-testmode``
-mutants, control logic     20 of 20           ``build/signoff/tb-testmode``
-twelve runs, sign-off      14.5 s             ``build/signoff/tb-testmode``
-twelve runs, Verilator     18.1 s             ``make bench``
+========================== ================== =====================
+lines covered              100% (818 of 818)  ``build/cov/run4``
+branches covered           100% (344 of 344)  ``build/cov/run4``
+mutants, all modules       27 of 30           ``build/signoff/acu-mut``
+mutants, control logic     18 of 20           ``build/signoff/acu-mut``
+twelve runs, sign-off      11.7 s             ``build/cov/bench4``
+twelve runs, Verilator     14.7 s             ``make bench``
 twelve runs, four-state    24.8 s             ``make bench-four-state``
-========================== ================== ============================
+========================== ================== =====================
 
 The run times were taken on a shared machine with other jobs running, so they
-are upper figures. ``warp_groups`` takes about 11 s of the 18.1 s. The
-sign-off figures come from ``signoff run signoff/acu.toml --only
-bench,coverage,mutants,gatesim`` on the bench with the test-mode check.
-
-The four-state runs took 27.7 s before the pin checks, on the same machine.
-A checker bound to the clock-gate cell slows the four-state simulator's model
-of that cell about threefold, even an empty one (``warp_groups`` alone went
-from 9 s to 29 s, and the twelve runs to 51.2 s). The four-state build
-therefore defines ``ACU_PINS_ON_WRAPPER``, which binds the same checker to
-the gate's wrapper and reads the pins of its cell, and the runs took 24.0 s then.
-The cell binding stays the default, because the mutant check flattens the
-wrappers away: with the wrapper binding, survivors 8, 91 and 94 came back
-(``build/signoff/tb-mut2``). The hand-applied mutants 8, 91 and 94 fail
-every run in four states with either binding. In Verilator the checks cost
-about 15% (15.6 s before and 18.0 s after, run back to back). ``make bench``,
-``make bench-four-state`` and the sign-off hold the runs to 40 s.
+are upper figures. ``warp_groups`` takes about 9 s of the 14.7 s. The mutant
+figures come from ``signoff run signoff/acu.toml --only
+bench,coverage,mutants`` on the bench with the last phase of
+``dr_progress``.
 
 One piece of RTL is excluded from coverage in ``signoff/acu.toml``: the clamp
 that keeps a tracker group count from going below zero. Each event that
@@ -527,54 +410,45 @@ What is not checked
   as 0 when idle, and no count is run to its wrap.
 * Scan chains and capture mode: ``scan_out`` is 0 in the RTL, and the chains
   are checked by the shift simulation after stitching.
-* The clock-gate rules on the netlists, whose gates the sign-off's gate-level
-  simulation flattens into logic (see Pin checks).
-* The register files' write enables in test mode are checked, but nothing
-  asks for a write there. A pending-table row is written only when a copy's
-  request goes out, and ``shift_power`` sends no copy in test mode. With
-  ``test_mode`` dropped from the write select in a copy of the RTL,
-  ``shift_power`` still passes.
 * The clocks keep one phase relation; other phases of clk_fab against clk_sm are
   not tried.
 * A read in its data phase when the clk_fab reset asserts is not checked (see
   the choices above). Only a read presented during the reset must return the
   value after it.
 
-Mutants that the ports do not show
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Mutants that no port test reaches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Some mutants change nothing that the specification defines at the ports, or
-only after far more cycles than a run can take. Five of them, which change
-only power or the behaviour in reset, survived ``build/signoff/acu-mut`` and
-are now caught by the pin checks. The run is the first that the mutant check
-tried and that failed (``build/signoff/tb-mut``).
+only after far more cycles than a run can take. They are left as survivors.
+The last column gives the survivors of ``build/signoff/acu-mut`` that each
+row explains.
 
-===================================== ============================================ ========================
-Mutant                                Check that catches it, or why none does      Run
-===================================== ============================================ ========================
-91: warp 3's tracker gate enable      idle: the gate is open in an idle unit       ``dr_drain``, cycle 282
-stuck at 1
-94: reset term of the coalescer's     reset: the gate is closed while both resets  ``dr_drain``, cycle 4
-``u_next_gate`` stuck at 0            are held
-8: test pin of bank 6's read-data     test enable: ``SE`` is 1 in functional mode  ``dr_drain``, cycle 2
-gate inverted
-9: bank 1's SRAM select stuck at 1    idle: ``ce_in`` is 1 in an idle unit         ``dr_drain``, cycle 282
-13: read enable of pending regfile 1  idle: ``ren_in`` is 1 in an idle unit        ``dr_drain``, cycle 282
-stuck at 1
-high bits of the 32-bit counts        none: ``RELEASES`` bit 12 needs 4,096        none in this draw
-(``COPIES`` to ``RELEASES``)          releases and the other counts more events
-                                      still, too many for a short run
-===================================== ============================================ ========================
+====================================== ============================================= ============
+Mutant                                 Why no test catches it                        Survivors
+====================================== ============================================= ============
+clock-gate enable stuck at 1           the gated flops load the value they would     91
+                                       have kept, so only power changes
+clock-gate reset term stuck at 0       flops that a reset valid bit guards keep      94
+                                       their old value in reset; they are loaded
+                                       before they are used
+test pin of a bank's read-data gate    ``lsu_rdata`` follows the bank's read port    8
+inverted in functional mode            while ``lsu_rvalid`` is low (in the runs,
+                                       only in one cycle of the reset), and the
+                                       data is defined only with ``lsu_rvalid``
+                                       high
+SRAM select stuck at 1                 the macro is read while idle and the data is  9
+                                       not used, so only power changes
+regfile read enable stuck at 1         as above, for the pending table               13
+high bits of the 32-bit counts         ``RELEASES`` bit 12 needs 4,096 releases and  none in
+(``COPIES`` to ``RELEASES``)           the other counts more events still, too many  this draw
+                                       for a short run
+====================================== ============================================= ============
 
-Each of the five was also applied by hand to a copy of the RTL, and every one
-of the twelve runs failed on it in four states with the message of its check.
-At the ports none of them shows. The gated flops of 91 load the value they
-would have kept, the flops behind 94 are guarded by a reset valid bit and
-loaded before they are used, 8 lets ``lsu_rdata`` follow the bank while
-``lsu_rvalid`` is low, and 9 and 13 read a macro whose data is not used. A copy
-of the bench that printed every output in every cycle gave the same trace
-with and without 8, 9 and 13 in ``random`` (seed 1) and ``workload``, apart
-from one cycle of 8 in reset.
+For survivors 8, 9 and 13 a copy of the bench that prints every output in
+every cycle gave the same trace with and without the mutant in ``random``
+(seed 1) and ``workload``, apart from the one cycle of survivor 8 noted
+above.
 
 Survivor 96 (control logic) is caught by the last phase of ``dr_progress``,
 which keeps partial rows of bank 5 waiting at the return unit while the LSU
@@ -585,5 +459,11 @@ read for a merge, and a row is lost if both queue entries are still full
 when the extra one lands. Warp 14 is then never released.
 
 The mutant check's own equivalence proof is meant to set the power-only cases
-aside. It still stops on an assertion in ``yosys-abc``, which no longer
-matters, because every drawn mutant is caught.
+aside. In these runs it stopped on an assertion in ``yosys-abc``, so they
+count as survivors.
+
+Checkers bound to the clock-gate cell and to both macros, which held the
+gates and the SRAM selects to stated rules for reset, idle and test mode,
+caught all five. They were withdrawn, because the sign-off's design check
+fails a bench that reaches inside the design, and a bind does
+(runs/bench_pin_checks.rst). The five stay survivors.

@@ -1,10 +1,11 @@
-Pin checks for the mutants that the ports do not show
-=====================================================
+Pin checks for the mutants that the ports do not show (withdrawn)
+=================================================================
 
 The whole runs on R10 left the same five mutants of the sign-off's draw
 alive: 27 of 30 caught over all modules and 18 of 20 in control logic. All
 five change only power or the state of gated flops in reset, which the
-bench cannot see at the ports.
+bench cannot see at the ports (doc/verification.rst gives the reason for
+each).
 
 =========== ========================================================================
 Mutant      Change
@@ -17,98 +18,47 @@ Mutant      Change
             (``rtl/acu_coalescer.v:361``)
 =========== ========================================================================
 
-Fix
----
+What was tried
+--------------
 
-doc/interface.rst now states three rules for the clock gates and the SRAM
-selects, with idle defined at the ports: ``SE`` of every gate is ``scan_en``,
-a domain's reset opens every gate of that domain (but the held copy of the
-counts), and an idle unit selects no SRAM and keeps its gates closed (but
-the count snapshot's two). The bench binds a checker to every instance of
-the kit's clock-gate cell and of both macros (``tb/acu_pins.sv``) and
-checks the rules at their pins once a cycle. The design was not changed.
+We stated four rules for the clock gates and the SRAM selects: ``SE`` of
+every gate is ``scan_en``, a domain's reset opens every gate of that domain
+(but the held copy of the counts), an idle unit selects no SRAM and keeps
+its gates closed (but the count snapshot's two), and no SRAM is selected in
+test mode. The bench bound a checker to every instance of the kit's
+clock-gate cell and of both macros and checked the rules at their pins. The
+design was not changed.
 
-Before any check was written, every gate was measured over the twelve runs
-in four states: each gate but the held copy's is open in every held reset
-cycle, and only the snapshot's gates open in an idle unit.
-
-Results
--------
-
-============================= ================ ================ =============
-Figure                        Before           After            After run
-============================= ================ ================ =============
-mutants, all modules          27 of 30         30 of 30         tb-final
-mutants, control logic        18 of 20         20 of 20         tb-final
-lines, branches covered       100%, 100%       100%, 100%       tb-final
-gate-level runs, both         24 of 24         24 of 24         tb-final
-netlists
-twelve runs, four-state       27.7 s           24.0 s           make
-                                                                bench-four-state
-============================= ================ ================ =============
-
-"Before" is the whole functional run on R10 started at 12:35 UTC on
-2026-12-21 (the same draw). "tb-final" is ``signoff run signoff/acu.toml -j 4
---only bench,coverage,mutants,gatesim`` on the bench of 2748a24:
-
-::
-
-    PASS  bench        19 of 19 items passed, 1258 s
-    PASS  coverage     4 of 4 items passed, 1283 s
-    PASS  gatesim      24 of 24 items passed, 1430 s
-    PASS  mutants      2 of 2 items passed, 1468 s
-            note: survivors were not tried for equivalence: yosys-abc exited with -6: ...
-
-All five mutants are caught in ``dr_drain``, for example:
+``signoff run signoff/acu.toml -j 4 --only bench,coverage,mutants,gatesim``
+on that bench (2748a24, then f0f646a with the test-mode rule) passed all
+four checks and caught 30 of 30 and 20 of 20, with 100% of lines and
+branches. All five were caught in ``dr_drain``, for example:
 
 ::
 
     BENCH FAIL: acu_tb.dut.g_bank[6].u_slice.u_read_gate.u_pins has SE 1 in functional mode in cycle 2
     BENCH FAIL: acu_tb.dut.u_coalescer.u_next_gate.u_pins is closed in reset (ENA 0, SE 0) in cycle 4
 
-The first binding, to the gate cell alone, made the four-state simulator's
-model of the cell about three times slower (51.2 s for the twelve runs).
-Binding to the gate's wrapper in the four-state build gave 24.0 s, but the
-mutant check flattens the wrappers, and a run with the wrapper binding in
-Verilator too (tb-mut2) left 8, 91 and 94 alive again. So Verilator keeps
-the cell binding, and only the four-state build defines
-``ACU_PINS_ON_WRAPPER``. Mutants 8, 91 and 94 applied by hand to a copy of
-the RTL fail all twelve four-state runs with the wrapper binding.
+Why it was withdrawn
+--------------------
 
-SRAM deselect in test mode
---------------------------
+Those runs left out the design check. The CI run of a clean clone of
+536081c, which has it, failed there:
 
-A fourth check holds every macro's selects low while ``test_mode`` is 1.
-In the RTL no flop follows the test clocks, so the shift alone never asks
-for a macro, and hand-made copies of the RTL without the ``~test_mode``
-term in the bank's or the regfile's read select first passed. So
-``shift_power`` now drives LSU reads and writes on every bank and stale L1
-beats for 24 cycles of test mode with the functional clock running, and its
-readback after the resets shows that no write landed. The shift window of
-the run, and so the shift power, is unchanged.
+::
 
-==================================== ==========================================
-Hand-made change                     Result in four states
-==================================== ==========================================
-bank select without ``~test_mode``   ``shift_power`` fails at every bank
-bank write select without it         ``shift_power`` fails on ``we_in``
-regfile read select without it       ``shift_power`` fails at every regfile
-regfile write select without it      passes: no copy is sent in test mode, so
-                                     nothing asks for a pending-table write
-==================================== ==========================================
+    FAIL  design       13 of 14 items passed, 16 s
+            fail bench/inside: 3 places where the bench reaches inside the design: tb/acu_pins.sv:166 bind ICGx1_ASAP7_75t_R, tb/acu_pins.sv:168 bind fakeram7_256x256, tb/acu_pins.sv:169 bind fakeregfile_128x64
 
-``signoff run signoff/acu.toml -j 4 --only bench,coverage,mutants,gatesim``
-on the bench of f0f646a (tb-testmode) passes all four checks, again with
-100% of lines and branches and 30 of 30 and 20 of 20 mutants caught. The
-twelve runs take 18.1 s in Verilator and 24.8 s in four states.
+The sign-off's rules for the bench forbid reaching inside the design, and a
+bind does. The checkers, their stimulus and the rules' text were taken out
+again, so the bench is that of 40a4e8d, and mutants 8, 9, 13, 91 and 94
+remain survivors with the reasons in doc/verification.rst. What stays is
+the 40 s budget on ``make bench-four-state``, which the twelve runs meet
+(24.8 s).
 
-Not checked
------------
-
-The sign-off's gate-level simulation flattens the clock gates into logic,
-so on the netlists only the macro checks run. In the final netlist the
-flops follow the test clocks in test mode, so there the test-mode check
-watches the shift alone. The regfile's write select in test mode is never
-asked for by any run. The mutant check's own equivalence step still stops
-on an assertion in ``yosys-abc``, which no longer matters with no
-survivor.
+Lessons: a bench change is judged by the design check as well as by the
+bench, coverage, mutant and gate-level checks, so it is run with
+``--only design,bench,coverage,mutants,gatesim``. A check of a rule that
+never shows at the ports would have to live in the RTL as an assertion,
+and the RTL is frozen and is not changed to remove a mutant.

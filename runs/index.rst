@@ -72,8 +72,9 @@ Records
   the whole runs of both variants; r10_signoff_power_ir.txt,
   r10_signoff_func.txt and r10_signoff_shift.txt are excerpts of those
   runs. The shift variant's whole run gives SIGNOFF PASS.
-* bench_pin_checks.rst: the bench's checks at the pins of the clock gates
-  and the macros, which catch the five mutants that the ports do not show.
+* bench_pin_checks.rst: checks at the pins of the clock gates and the
+  macros that caught the five surviving mutants, and why the sign-off's
+  design check made us withdraw them.
 * signoff.csv: the main figures of the whole runs on R10 (acu-func and
   acu-shift), written by the sign-off command (``signoff run ... --record``); later runs compare
   their figures with it.

@@ -1,8 +1,6 @@
 // Self-checking top-level testbench of the ACU
 `timescale 1ns/1ps
 
-`include "acu_pins.sv"
-
 // The bench cannot see the design's parameter, so the build gives the same
 // value to both (design.json, tb/bench.mk).
 `ifndef ACU_LANES_PER_REQ
@@ -203,14 +201,7 @@ module acu_tb #(
       return;
     finished = 1'b1;
     drain_model_errors();
-    drain_pin_failures();
     $display("checked: %s", model.summary());
-    $display("checked: pins of %0d clock gates and %0d macros, %0d idle cycles, %0d test-mode cycles (%0d macro events)",
-             acu_pins_pkg::gates, acu_pins_pkg::macros, idle_checked, test_cycles, acu_pins_pkg::test_events);
-    if (acu_pins_pkg::macros == 0)
-      fail("no macro bound to a pin checker");
-    if (test_mode_entered && (test_cycles == 0 || acu_pins_pkg::test_events == 0))
-      fail("test mode entered but no SRAM select checked in it");
     $display("FIGURE cycles %0d", edge_count);
     if (errors == 0)
       $display("BENCH PASS");
@@ -231,12 +222,6 @@ module acu_tb #(
   int fab_rise_edges = 0;
   bit fab_low_in_cycle = 1'b1;
   int fab_assert_edges = 0;
-
-  // clock edges since each reset input last went low, and quiet cycles
-  int sm_low_edges = 0;
-  int fab_low_edges = 0;
-  int quiet_cycles = 0;
-  int idle_checked = 0;
 
   function automatic bit sm_in_reset();
     return sm_low_in_cycle || sm_rst_n !== 1'b1 || sm_rise_edges < 3;
@@ -758,7 +743,6 @@ module acu_tb #(
   endfunction
 
   function automatic void fab_edge();
-    fab_low_edges = (fab_rst_n === 1'b1) ? 0 : fab_low_edges + 1;
     ahb_phase_ours = ahb_data_valid && ahb_data.sel;
     ahb_phase_other_busy = ahb_data_valid && !ahb_data.sel && ahb_other_left > 0;
     if (fab_rst_n === 1'b1 && fab_rise_edges < 1000)
@@ -836,7 +820,6 @@ module acu_tb #(
   int       last_release[WARPS] = '{default: 0};
 
   function automatic void sm_edge();
-    sm_low_edges = (sm_rst_n === 1'b1) ? 0 : sm_low_edges + 1;
     if (sm_rst_n === 1'b1 && sm_rise_edges < 1000)
       sm_rise_edges++;
     if (sm_rst_n !== 1'b1) begin
@@ -863,8 +846,6 @@ module acu_tb #(
     int now = edge_count + 1;
     bit in_reset = sm_in_reset();
     bit first_after = !in_reset && sm_rise_edges == 3;
-
-    sample_pins(now);
 
     if (!sm_reset_acted || test_mode !== 1'b0) begin
       sm_low_in_cycle = sm_rst_n !== 1'b1;
@@ -928,67 +909,6 @@ module acu_tb #(
 
 
   // ====================================================================
-  // pin checks (tb/acu_pins.sv): reset windows and idle cycles
-
-  // The unit is quiet in a cycle when both domains are out of reset, no port
-  // offers or has in flight a transfer, and the model has no copy or wait
-  // outstanding. It is idle after 16 quiet cycles, the time a setting
-  // written over the AHB may take to reach clk_sm.
-  localparam int IDLE_CYCLES = 16;
-
-  function automatic bit unit_quiet();
-    if (sm_in_reset() || fab_in_reset() || !fab_reset_acted)
-      return 1'b0;
-    if (cp_valid !== 1'b0 || model.receiving != null || model.unresolved_copies() > 0 || model.any_wait_pending())
-      return 1'b0;
-    if (lsu_valid !== 8'h00 || lsu_rvalid !== 8'h00 || !lsu_idle())
-      return 1'b0;
-    if (l1_req_valid !== 1'b0 || l1_ret_valid !== 1'b0 || model.inflight() > 0 || l1_owed.size() > 0)
-      return 1'b0;
-    if (ahb_hsel !== 1'b0 || ahb_addr_valid || ahb_data_valid || ahb_queue.size() > 0)
-      return 1'b0;
-    return rel_valid === 48'h0;
-  endfunction
-
-  function automatic void drain_pin_failures();
-    while (acu_pins_pkg::failures.size() > 0)
-      fail(acu_pins_pkg::failures.pop_front());
-  endfunction
-
-  // The test pins are checked on every change, so the mode follows the
-  // ports at once and not only at the sample point.
-  always @(test_mode or scan_en or sm_reset_acted)
-    acu_pins_pkg::functional = test_mode === 1'b0 && scan_en === 1'b0 && sm_reset_acted;
-
-  // SRAM selects in test mode, armed by enter_test_mode and leave_test_mode
-  bit first_reset_acted = 1'b0;
-  bit test_mode_entered = 1'b0;
-  int test_cycles = 0;
-
-  always @(posedge sm_reset_acted)
-    first_reset_acted = 1'b1;
-
-  always @(posedge tclk0)
-    if (acu_pins_pkg::test)
-      test_cycles++;
-
-  function automatic void sample_pins(int now);
-    bit functional = acu_pins_pkg::functional;
-    drain_pin_failures();
-    if (acu_pins_pkg::test)
-      test_cycles++;
-    quiet_cycles = (functional && unit_quiet()) ? quiet_cycles + 1 : 0;
-    acu_pins_pkg::cycle = now;
-    acu_pins_pkg::sm_held = sm_rst_n === 1'b0 && sm_low_edges >= 2;
-    acu_pins_pkg::fab_held = fab_rst_n === 1'b0 && fab_low_edges >= 2;
-    acu_pins_pkg::idle = quiet_cycles > IDLE_CYCLES;
-    if (acu_pins_pkg::idle)
-      idle_checked++;
-    if (functional && (acu_pins_pkg::sm_held || acu_pins_pkg::fab_held || acu_pins_pkg::idle))
-      acu_pins_pkg::strobe = !acu_pins_pkg::strobe;
-  endfunction
-
-  // ====================================================================
   // clocks
 
   function automatic real read_period();
@@ -1000,7 +920,6 @@ module acu_tb #(
 
   initial begin : clock_sm_loop
     period_ns = read_period();
-    acu_pins_pkg::sm_period = period_ns;
     forever begin
       clk_sm = 1'b0;
       if (sm_clock_on)

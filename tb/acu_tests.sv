@@ -712,23 +712,6 @@
     #20.0;
   endtask
 
-  // The select check is armed 1 ns after test_mode rises, when the selects
-  // have followed it, and disarmed before test_mode falls, because a select
-  // may rise in the same time step.
-  task automatic enter_test_mode();
-    test_mode = 1'b1;
-    test_mode_entered = 1'b1;
-    #1.0;
-    acu_pins_pkg::test = first_reset_acted;
-    #9.0;
-  endtask
-
-  task automatic leave_test_mode();
-    acu_pins_pkg::test = 1'b0;
-    test_mode = 1'b0;
-    #10.0;
-  endtask
-
   task automatic resets_after_test_mode();
     assert_sm_reset();
     assert_fab_reset();
@@ -759,32 +742,10 @@
       fail($sformatf("test mode, %s: ahb_hreadyout %b with fab_rst_n %b", when, ahb_hreadyout, fab_rst_n));
   endfunction
 
-  // LSU reads and writes on every bank and stale L1 beats on every tag
-  // parity, so that each bank and pending-table macro is asked for in test
-  // mode. The model is off in test mode and takes none of it. The writes
-  // must not land, which the readback after the resets shows.
-  task automatic traffic_in_test_mode(int count);
-    for (int k = 0; k < count; k++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        lsu_queue[b].delete();
-        lsu_queue[b].push_back('{write: k[0], row: 8'h40 + k[1], half: k[2], data: {4{random_word()}}, mask: '1});
-      end
-      l1_current = '{tag: k, half: k[1], due: 0, junk: 1'b1, line: '0};
-      l1_presenting = 1'b1;
-      @(posedge clk_sm);
-      #(period_ns * 0.3);
-    end
-
-    // drain
-    for (int b = 0; b < BANKS; b++)
-      lsu_queue[b].delete();
-    l1_presenting = 1'b0;
-    cycles(8);
-  endtask
-
   task automatic test_mode_resets();
     stop_functional_clocks();
-    enter_test_mode();
+    test_mode = 1'b1;
+    #10.0;
     check_test_mode_ports("clocks stopped");
     sm_rst_n = 1'b0;
     #5.0;
@@ -807,10 +768,10 @@
       #(period_ns * 0.3);
       check_test_mode_ports("functional clocks running");
     end
-    traffic_in_test_mode(24);
     stop_functional_clocks();
     check_test_mode_ports("clocks stopped after running");
-    leave_test_mode();
+    test_mode = 1'b0;
+    #10.0;
     resets_after_test_mode();
   endtask
 
@@ -826,7 +787,8 @@
 
     // stop the functional clocks low, then enter shift
     stop_functional_clocks();
-    enter_test_mode();
+    test_mode = 1'b1;
+    #10.0;
     scan_en = 1'b1;
     scan_in = '0;
     #10.0;
@@ -846,7 +808,8 @@
     // leave test mode with every clock stopped, then reset both domains
     scan_en = 1'b0;
     #10.0;
-    leave_test_mode();
+    test_mode = 1'b0;
+    #10.0;
     resets_after_test_mode();
 
     // the banks kept their contents
@@ -864,9 +827,6 @@
 
     test_mode_resets();
     readback(rows, 8'hff);
-
-    // idle after test mode
-    cycles(IDLE_CYCLES + 24);
   endtask
 
   // ====================================================================

@@ -3,7 +3,7 @@
 
 BENCH_DIR      := build/bench
 BENCH_SOURCES  := model/acu_ref.sv tb/acu_tb.sv
-BENCH_INCLUDES := tb/acu_tests.sv tb/acu_pins.sv
+BENCH_INCLUDES := tb/acu_tests.sv
 BENCH_DESIGN    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
                   model/macros/fakeram7_256x256.v model/macros/fakeregfile_128x64.v
 BENCH_CELLS    := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
@@ -60,7 +60,7 @@ $(BENCH_DIR)/four_state.f: $(BENCH_SOURCES) $(BENCH_INCLUDES) $(BENCH_DESIGN) de
 	@for cells in $(BENCH_CELLS); do test -f $$cells || { echo "bench: no cell models at $$cells"; exit 1; }; done
 	@test -n '$(BENCH_LANES)' || { echo "bench: no LANES_PER_REQ default in rtl/acu.v"; exit 1; }
 	@mkdir -p $(@D)
-	printf '%s\n' +incdir+tb +incdir+model +define+ACU_LANES_PER_REQ=$(BENCH_LANES) +define+ACU_PINS_ON_WRAPPER $(foreach cells,$(BENCH_CELLS),"-v $(cells)") \
+	printf '%s\n' +incdir+tb +incdir+model +define+ACU_LANES_PER_REQ=$(BENCH_LANES) $(foreach cells,$(BENCH_CELLS),"-v $(cells)") \
 	  $(BENCH_SOURCES) $(BENCH_DESIGN) > $@
 
 .PHONY: bench bench-four-state bench-lanes4 bench-lanes8
