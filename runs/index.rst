@@ -70,8 +70,10 @@ Records
 * r10_power_grid.rst: why the functional drop missed in the lower strip,
   the grid stage, the macro power settings, the drop of both workloads and
   the whole runs of both variants; r10_signoff_power_ir.txt,
-  r10_signoff_func.txt and r10_signoff_shift.txt are excerpts of those
-  runs. The shift variant's whole run gives SIGNOFF PASS.
+  r10_signoff_func.txt, r10_signoff_func_rerun.txt and
+  r10_signoff_shift.txt are excerpts of those runs. The whole runs of both
+  variants give SIGNOFF PASS (r10_signoff_func_rerun.txt and
+  r10_signoff_shift.txt).
 * bench_pin_checks.rst: checks at the pins of the clock gates and the
   macros that caught the five surviving mutants, and why the sign-off's
   design check made us withdraw them.

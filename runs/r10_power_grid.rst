@@ -116,7 +116,21 @@ steps run side by side only while its memory estimates fit, so at most two
 timing audits ran at once (shift and capture, then func), and they set
 the run's length.
 
-Next: one whole run of the functional variant on R10 with the present
-settings (befcb64 and later), to its verdict, so that each workload has a
-SIGNOFF PASS of its own. Its power and drop checks already pass on this
-layout with ``--only power,ir``.
+Whole run of the functional variant
+-----------------------------------
+
+On a new machine every stage was rebuilt from 40a4e8d (``make final gds
+check-feed-points``, 25 minutes), and the limits and electrical stages
+printed the same lines as R09 and R10, so the layout is R10's. A whole run
+of the functional variant (``signoff run signoff/acu.toml -j 12 --record``)
+then ran from 12:35 to 19:24 UTC on 2026-12-21, alone but for short runs
+of the bench (r10_signoff_func_rerun.txt). It ended in **SIGNOFF PASS**:
+28 checks passed, and frozen, antenna, rebuilt, levels, faults and record
+had nothing to judge. Functional power is 137.6 mW, the drop passes on
+both rails, slack is 69 of 69 (worst setup +20.0 ps, worst hold +8.2 ps),
+and DRC, LVS, routing, crossings, equivalence and mutants (27 of 30, the
+same five survivors) pass. The run wrote its figures to runs/signoff.csv.
+
+With this run each workload has a whole run with SIGNOFF PASS on R10, and
+the project's own scripts pass on the rebuilt layout (scan shift 51 of 51,
+four-state reset 18 of 18, targets 9 of 9).

@@ -15,6 +15,7 @@ acu-func,exceptions,18
 acu-func,hold_slack_ns,0.008184
 acu-func,max_delays_ns,3
 acu-func,period_ns,1
+acu-func,power_mw,137.592
 acu-func,setup_slack_ns,0.020015
 acu-func,synth_cells,88341
 acu-func,timed_endpoints,152542
