@@ -165,8 +165,8 @@ Constraints
 
 sdc/acu_func.sdc, acu_shift.sdc and acu_capture.sdc each source
 acu_environment.sdc (drivers, loads and derates, the same in every mode) and
-the sign-off helper for the port budgets. The numbers below are the ones the
-specification can state for the test modes.
+the sign-off command's procedures for the port budgets. The numbers below
+are the ones the specification can state for the test modes.
 
 ::
 

@@ -26,7 +26,7 @@ setup back from -141 ps.
 On extracted wires the routed design missed setup by 128.8 ps at SS
 (``lsu_wdata`` into the slot registers, where hold buffers of the routing
 stage had grown the path) and hold by 4.7 ps in shift. The repair stage
-(``flow/eco.tcl``, laypnr's repair on extracted wires, two rounds kept)
+(``flow/eco.tcl``, timing repair on extracted wires, two rounds kept)
 closed every scene:
 
 =========== ========= ========= ========= =========
