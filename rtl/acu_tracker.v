@@ -52,7 +52,7 @@ module acu_tracker (
     // Counter events are decoded before the event stage: each is kept as a
     // one-hot of warp[5:3] (with its valid), a one-hot of warp[2:0] and a
     // one-hot group, so that a counter finds its events with one AND3.
-    function [17:0] decode;
+    function automatic [17:0] decode;
         input       valid;
         input [5:0] warp;
         input [1:0] group;
