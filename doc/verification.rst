@@ -195,8 +195,8 @@ Run                Stimulus                                                     
                    within 12 cycles; a beat writing banks 0 and 1 with the LSU
                    on bank 1 for 26 cycles
 ``dr_progress``    LSU writing bank 3 as often as ``lsu_ready`` allows,         DR-5, R2-3, MC-1, MC-2,
-                   alternating between the copy rows (mask 0x0f0f) and other    MC-3, (b)
-                   rows, under 4-byte and 8-byte partial copies; one lane to
+                   alternating between the copy rows (mask 0x0f0f) and other    MC-3, (b), reserved
+                   rows, under 4-byte and 8-byte partial copies; one lane to    cycles
                    bank 2 under LSU writes, commit, commit, wait 1; the LSU
                    writing the low half of a row whose high half a 4-byte copy
                    writes; in each bank in turn, a beat with 4-byte lanes on
@@ -204,10 +204,15 @@ Run                Stimulus                                                     
                    those rows, each after a free bank cycle, starting 0 to 7
                    cycles after the beat; 8-byte coalesced copies as a
                    stream, then 24 more held in the L1 (as many as the tags
-                   take) and returned one beat a cycle; last, 16-lane copies
-                   of 4-byte lanes on eight rows of bank 5, returned back to
+                   take) and returned one beat a cycle; 16-lane copies of
+                   4-byte lanes on eight rows of bank 5, returned back to
                    back, while the LSU writes the other bytes of those rows
-                   every third cycle
+                   every third cycle. Last, in each bank, a whole row (two
+                   16-byte lanes of one beat) and then a partial row, each
+                   with the LSU offering a write in every cycle. The bank
+                   must hold ``lsu_ready`` low for exactly one reserved
+                   cycle for the whole row and two consecutive ones for the
+                   partial row, not counting the cycles after writes.
 ``lanes``          source sizes 0 to 16 over every size and size code 3;        lane rules, (d), junk
                    lines whose lanes all have source size 0; overlapping lanes  beats, ``REQ_LIMIT``
                    and copies, then a later copy after a release; 32 lines
@@ -253,7 +258,7 @@ LSU write and partial copy write on one row            ``dr_progress`` (offsets 
                                                        every bank)
 LSU and copy on the same bytes before the release      ``dr_progress``, ``random``
 LSU write, then an access on the next cycle            every run with LSU writes
-copy write waiting 32 cycles                           ``dr_progress``
+copy write waiting 32 cycles                           ``dr_progress`` (every bank)
 two lanes or two copies on the same bytes              ``lanes``, ``random``
 two copies with a released wait between them           ``lanes``
 commit with no copies, wait with nothing outstanding   ``dr_groups``
@@ -334,8 +339,8 @@ twelve runs, four-state    24.8 s             ``make bench-four-state``
 The run times were taken on a shared machine with other jobs running, so they
 are upper figures. ``warp_groups`` takes about 9 s of the 14.7 s. The mutant
 figures come from ``signoff run signoff/acu.toml --only
-bench,coverage,mutants`` on the bench with the last phase of
-``dr_progress``.
+bench,coverage,mutants`` on the bench with the bank 5 phase of
+``dr_progress``, before the reserved-cycle phase was added.
 
 One piece of RTL is excluded from coverage in ``signoff/acu.toml``: the clamp
 that keeps a tracker group count from going below zero. Each event that
@@ -404,8 +409,8 @@ What is not checked
   checks lines, sectors and tags, and that every lane lands.
 * ``cp_ready`` high when the buffers are free, except after a reset, inside a
   copy and after ``COPY_EN`` is set in an idle unit.
-* The number of cycles ``lsu_ready`` is reserved for a copy write, beyond the
-  progress bound.
+* The number of reserved cycles with more than one copy row waiting at a bank.
+  ``dr_progress`` counts them for a single row only.
 * ``REQUESTS`` and ``WRITES`` are checked as ranges, ``STATUS`` in-flight only
   as 0 when idle, and no count is run to its wrap.
 * Scan chains and capture mode: ``scan_out`` is 0 in the RTL, and the chains
@@ -450,7 +455,7 @@ every cycle gave the same trace with and without the mutant in ``random``
 (seed 1) and ``workload``, apart from the one cycle of survivor 8 noted
 above.
 
-Survivor 96 (control logic) is caught by the last phase of ``dr_progress``,
+Survivor 96 (control logic) is caught by the bank 5 phase of ``dr_progress``,
 which keeps partial rows of bank 5 waiting at the return unit while the LSU
 writes those rows every third cycle. The mutant drops the stale-merge term
 from the bank slice's look-ahead of its next copy write (bank 5), so the slice

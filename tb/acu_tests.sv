@@ -1094,21 +1094,23 @@
 
   // ====================================================================
   // DR-5: partial copy writes against an LSU writing bank 3 all the time,
-  // then 8-byte coalesced copies at the full beat rate
+  // then 8-byte coalesced copies at the full beat rate, and the cycles that
+  // each bank reserves for a copy write that the LSU keeps out
 
 
   bit lsu_hammer = 1'b0;
 
   // LSU writes on one bank as often as lsu_ready allows. With other rows
-  // given, every other write goes to one of them with the full mask.
-  task automatic hammer(int bank, int rows[$], bit [15:0] mask, int other[$]);
+  // given, every other write goes to one of them with the full mask. A half
+  // of 0 or 1 keeps every write to that half.
+  task automatic hammer(int bank, int rows[$], bit [15:0] mask, int other[$], int half = -1);
     int k = 0;
     while (lsu_hammer) begin
       if (lsu_queue[bank].size() == 0) begin
         lsu_item_t item;
         item.write = 1'b1;
         item.data = random_data();
-        item.half = random_range(0, 1);
+        item.half = (half < 0) ? random_range(0, 1) : half;
         item.mask = mask;
         item.row = rows[random_range(0, rows.size() - 1)];
         if (other.size() > 0 && k % 2 == 1) begin
@@ -1142,6 +1144,46 @@
                      last_release[warp], last_beat + 12 + 40 * writes));
     $display("dr_progress: warp %0d released %0d cycles after its last beat (%0d row writes)", warp,
              last_release[warp] - last_beat, writes);
+  endtask
+
+  // Counts the cycles that the bank reserves, from the cycle that takes beat
+  // 0 of the warp's copy to its release: lsu_ready low outside reset and
+  // outside the cycle after an accepted write, and the runs they come in.
+  // Samples the ports 0.3 cycle after the bench drives them, so the copy
+  // needs a gap before beat 0 for the cycle before its acceptance to be seen.
+  task automatic count_reserved(int bank, int warp, output int reserved, output int runs, output int free);
+    bit counting = 1'b0;
+    bit wrote = 1'b0;
+    bit reserved_before = 1'b0;
+    int start = edge_count;
+    reserved = 0;
+    runs = 0;
+    free = 0;
+    while (edge_count - start < 300) begin
+      bit in_reset;
+      @(negedge clk_sm);
+      #(period_ns * 0.3);
+      in_reset = sm_in_reset();
+      if (!counting && edge_count > start && cp_valid === 1'b1 && cp_ready === 1'b1 && cp_op === 2'd0 &&
+          cp_beat === 2'd0 && cp_warp === 6'(warp))
+        counting = 1'b1;
+
+      if (counting && !in_reset) begin
+        bit low = lsu_ready[bank] === 1'b0 && !wrote;
+        if (low) begin
+          reserved++;
+          if (!reserved_before)
+            runs++;
+        end
+        reserved_before = low;
+        if (rel_valid[warp] === 1'b1)
+          return;
+        if (lsu_valid[bank] !== 1'b1 || lsu_write[bank] !== 1'b1)
+          free++;
+      end
+      wrote = !in_reset && lsu_valid[bank] === 1'b1 && lsu_write[bank] === 1'b1 && lsu_ready[bank] === 1'b1;
+    end
+    fail($sformatf("warp %0d: no release within 300 cycles of its copy to bank %0d", warp, bank));
   endtask
 
   task automatic test_dr_progress();
@@ -1371,6 +1413,63 @@
     lsu_hammer = 1'b0;
     wait_lsu_idle();
     readback(rows, 8'h20);
+
+    // reserved cycles in each bank
+    // A whole row (two 16-byte lanes of one beat) goes to row 90 while the
+    // LSU writes row 92, then a partial row (one 16-byte lane on even banks,
+    // one 4-byte lane on odd ones) to the low half of row 91 while the LSU
+    // writes its high half. The LSU offers a write in every cycle, so the
+    // copy write finds no free bank cycle and must wait for its reservation.
+    rows.delete();
+    for (int r = 90; r < 93; r++)
+      rows.push_back(r);
+    init_rows(rows, 8'hff);
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int whole = 1; whole >= 0; whole--) begin
+        bit [47:0] g = 48'h0000_3c00_0000 + 48'(bank * 2 + whole) * 48'h80;
+        int expected = whole ? 1 : 2;
+        string shape = whole ? "whole" : "partial";
+        int reserved;
+        int runs;
+        int free;
+        lsu_hammer = 1'b1;
+        fork
+          begin
+            int target = bank;
+            int hot[$];
+            int none[$];
+            hot.push_back(whole ? 92 : 91);
+            hammer(target, hot, 16'hffff, none, whole ? -1 : 1);
+          end
+        join_none
+        cycles(4);
+
+        lanes_clear();
+        if (whole) begin
+          lane_set(0, g, 16'(90 << 8 | bank << 5), 2, 16);
+          lane_set(1, g + 48'd16, 16'(90 << 8 | bank << 5 | 16), 2, 16);
+        end else if (bank % 2 == 0) begin
+          lane_set(0, g, 16'(91 << 8 | bank << 5), 2, 16);
+        end else begin
+          lane_set(0, g + 48'd8, 16'(91 << 8 | bank << 5 | 8), 0, 4);
+        end
+        push_copy(9, 2);
+        push_commit(9);
+        push_wait(9, 0);
+        count_reserved(bank, 9, reserved, runs, free);
+        wait_release(9, 10);
+        $display("dr_progress: bank %0d, %s row: %0d reserved cycles in %0d runs", bank, shape, reserved, runs);
+        if (free > 0)
+          fail($sformatf("bank %0d: the LSU left %0d cycles without a write while the copy waited", bank, free));
+        if (reserved != expected || runs != 1)
+          fail($sformatf("bank %0d reserved %0d cycles in %0d runs for a %s row, not %0d in one run", bank, reserved,
+                         runs, shape, expected));
+
+        lsu_hammer = 1'b0;
+        wait_lsu_idle();
+        cycles(2);
+      end
+    readback(rows, 8'hff);
     check_counts();
   endtask
 
