@@ -329,18 +329,20 @@ Figure                     Value              Run
 ========================== ================== =====================
 lines covered              100% (818 of 818)  ``build/cov/run4``
 branches covered           100% (344 of 344)  ``build/cov/run4``
-mutants, all modules       27 of 30           ``build/signoff/acu-mut``
-mutants, control logic     18 of 20           ``build/signoff/acu-mut``
+mutants, all modules       27 of 30           ``build/signoff/acu-r11``
+mutants, control logic     18 of 20           ``build/signoff/acu-r11``
 twelve runs, sign-off      11.7 s             ``build/cov/bench4``
-twelve runs, Verilator     14.7 s             ``make bench``
-twelve runs, four-state    24.8 s             ``make bench-four-state``
+twelve runs, Verilator     14.3 s             ``make bench``
+twelve runs, four-state    25.1 s             ``make bench-four-state``
 ========================== ================== =====================
 
 The run times were taken on a shared machine with other jobs running, so they
-are upper figures. ``warp_groups`` takes about 9 s of the 14.7 s. The mutant
-figures come from ``signoff run signoff/acu.toml --only
-bench,coverage,mutants`` on the bench with the bank 5 phase of
-``dr_progress``, before the reserved-cycle phase was added.
+are upper figures. ``warp_groups`` takes about 9.5 s of the 14.3 s. The
+mutant figures and the Verilator and four-state times come from commit
+c952a43, the mutants from ``signoff run signoff/acu.toml --only
+lock,design,bench,coverage,mutants,gatesim`` (runs/r11_signoff_bench.txt).
+The sign-off time is from an older bench without the reserved-cycle phase
+of ``dr_progress``, which adds about 1,200 cycles.
 
 One piece of RTL is excluded from coverage in ``signoff/acu.toml``: the clamp
 that keeps a tracker group count from going below zero. Each event that
@@ -426,7 +428,7 @@ Mutants that no port test reaches
 
 Some mutants change nothing that the specification defines at the ports, or
 only after far more cycles than a run can take. They are left as survivors.
-The last column gives the survivors of ``build/signoff/acu-mut`` that each
+The last column gives the survivors of ``build/signoff/acu-r11`` that each
 row explains.
 
 ====================================== ============================================= ============
@@ -463,9 +465,19 @@ grants one row too many when an LSU write lands on the row that it has just
 read for a merge, and a row is lost if both queue entries are still full
 when the extra one lands. Warp 14 is then never released.
 
-The mutant check's own equivalence proof is meant to set the power-only cases
-aside. In these runs it stopped on an assertion in ``yosys-abc``, so they
-count as survivors.
+The mutant check's own proofs are meant to set the power-only cases aside.
+Up to R10 they stopped on an assertion in ``yosys-abc``, because the
+tracker's ``decode`` function was static and its inputs, read as variables
+written by two processes, gave nine nets two drivers (runs/r11_tracker_decode.rst).
+Since 44689c0 the function is automatic and the proofs run, but they
+decide none of the five: 91 and 94 stay undecided within the proof's time,
+and 8, 9 and 13 change more than the macros' idle pins in the proof's view.
+
+The same change moved the control-logic draw by one mutant. The new one,
+109, holds ``head_full`` of bank 2 at 0, so a whole row that waits at the
+head of the queue is read and merged like a partial row. The data is the
+same, but the bank reserves two cycles for it instead of one, which the
+reserved-cycle phase of ``dr_progress`` catches.
 
 Checkers bound to the clock-gate cell and to both macros, which held the
 gates and the SRAM selects to stated rules for reset, idle and test mode,

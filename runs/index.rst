@@ -35,6 +35,10 @@ R09   rebuild from synthesis with the   routed    +21.8     0.0        +8.1   0 
       stage, 5cb5622
 R10   power grid reinforced on R09's    routed    +21.8     0.0        +8.1   0        0     18,496 um2
       routed database, 26f725e
+R11   tracker's decode function made    routed    +21.8     0.0        +8.1   0        0     18,496 um2
+      automatic (same netlist, layout
+      of R10), reserved-cycle phase in
+      the bench, c952a43
 ===== ================================= ========= ========= ========== ====== ======== ===== ===========
 
 From R04 on, WNS, TNS and hold are the worst over the three modes at SS and
@@ -74,6 +78,12 @@ Records
   r10_signoff_shift.txt are excerpts of those runs. The whole runs of both
   variants give SIGNOFF PASS (r10_signoff_func_rerun.txt and
   r10_signoff_shift.txt).
+* r11_tracker_decode.rst: the nets with two drivers in the RTL as the
+  mutant check reads it, the tracker's decode function made automatic with
+  the netlist unchanged, the survivor that moved into the draw and the
+  bench phase that catches it; r11_signoff_rtl_checks.txt and
+  r11_signoff_bench.txt are excerpts of the two runs of the checks that
+  read the RTL and the bench.
 * bench_pin_checks.rst: checks at the pins of the clock gates and the
   macros that caught the five surviving mutants, and why the sign-off's
   design check made us withdraw them.
