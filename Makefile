@@ -356,14 +356,22 @@ signoff: final gds check-feed-points
 .PHONY: signoff
 
 # integration: the README's test command
+# The RTL checks and the layout part share no file, so they run side by side.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
-	signoff run signoff/acu.toml --only $(CI_CHECKS) --out build/ci/function
-	$(MAKE) ci-flow
-	$(MAKE) equiv
-	signoff run signoff/acu.toml --early $(PLACED_DEF) --out build/ci/early
-	$(MAKE) check-floorplan
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 .PHONY: ci
+
+ci-function:
+	signoff run signoff/acu.toml --only $(CI_CHECKS) --out build/ci/function
+.PHONY: ci-function
+
+ci-layout:
+	$(MAKE) -j1 ci-flow
+	$(MAKE) -j1 equiv
+	signoff run signoff/acu.toml --early $(PLACED_DEF) --out build/ci/early
+	$(MAKE) -j1 check-floorplan
+.PHONY: ci-layout
 
 # equivalence of the placed netlist, after the flow variables it reads
 -include tools/equiv.mk
