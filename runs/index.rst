@@ -39,6 +39,8 @@ R11   tracker's decode function made    routed    +21.8     0.0        +8.1   0 
       automatic (same netlist, layout
       of R10), reserved-cycle phase in
       the bench, c952a43
+R12   whole sign-off run at 93ec521     routed    +21.8     0.0        +8.1   0        0     18,496 um2
+      (layout of R10)
 ===== ================================= ========= ========= ========== ====== ======== ===== ===========
 
 From R04 on, WNS, TNS and hold are the worst over the three modes at SS and
@@ -84,6 +86,9 @@ Records
   bench phase that catches it; r11_signoff_rtl_checks.txt and
   r11_signoff_bench.txt are excerpts of the two runs of the checks that
   read the RTL and the bench.
+* r12_head_signoff.rst: the whole functional sign-off run, the shift
+  workload's power and drop, and the project's own checks at 93ec521, on
+  R10's layout; r12_signoff_shift_ir.txt is an excerpt of the shift run.
 * bench_pin_checks.rst: checks at the pins of the clock gates and the
   macros that caught the five surviving mutants, and why the sign-off's
   design check made us withdraw them.
