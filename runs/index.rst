@@ -86,9 +86,10 @@ Records
   bench phase that catches it; r11_signoff_rtl_checks.txt and
   r11_signoff_bench.txt are excerpts of the two runs of the checks that
   read the RTL and the bench.
-* r12_head_signoff.rst: the whole functional sign-off run, the shift
-  workload's power and drop, and the project's own checks at 93ec521, on
-  R10's layout; r12_signoff_shift_ir.txt is an excerpt of the shift run.
+* r12_head_signoff.rst: the whole functional sign-off run (SIGNOFF PASS),
+  the shift workload's power and drop, and the project's own checks at
+  93ec521, on R10's layout; r12_signoff_func.txt and
+  r12_signoff_shift_ir.txt are excerpts of the two runs.
 * bench_pin_checks.rst: checks at the pins of the clock gates and the
   macros that caught the five surviving mutants, and why the sign-off's
   design check made us withdraw them.

@@ -14,7 +14,7 @@ Runs
 ============ ================================================ ============== ==========================
 Run          Command                                          Time (UTC)     Excerpt
 ============ ================================================ ============== ==========================
-acu-func     ``signoff run signoff/acu.toml -j 12 --record``  from 22:00     (running)
+acu-func     ``signoff run signoff/acu.toml -j 12 --record``  22:00 to 04:02 r12_signoff_func.txt
              (every check)
 acu-shift-ir ``signoff run signoff/acu.toml -j 3 -D           23:25 to 23:55 r12_signoff_shift_ir.txt
              variant=shift --only power,ir``
@@ -32,17 +32,25 @@ their power and drop came out as R10's to the last digit.
 Results
 -------
 
-When this record was written, the whole functional run had passed 22
-checks in its first 70 minutes (lock, size, design, structure, placement,
-bench, coverage, equivalence, gate-level simulation, RTL comparison, grid,
-mutants, LVS, crossings, DRC, macros, power, parasitics, electrical, slack,
-corners and static drop), with the same five mutant survivors as R11 (8, 9,
-13, 91 and 94). Routing and the timing audits (clocks, sdc, constrained and
-exceptions) were still running; in R10 they took about six and a half hours.
+The whole functional run gives **SIGNOFF PASS**: 28 checks pass and six do
+not apply (frozen, antenna, rebuilt, levels, faults and record). The same five
+mutants survive as in R10 and R11 (8, 9, 13, 91 and 94), now without the
+note on the proof's assertion, and the RTL comparison again rests on random
+cycles for 84 of 74,522 compare points. Every figure that the run records
+equals R10's, so ``runs/signoff.csv`` is unchanged. The run took 6 hours,
+most of it in the timing audits (the shift mode's alone from 01:20 to 03:43);
+R10's took 6.8 hours, with a slower drop check.
 
 =========================== ============== ============== ==================
 Figure                      R10            R12            Run
 =========================== ============== ============== ==================
+drop, func, VDD             1.4677%        1.4677%        acu-func
+drop, func, VSS             1.998%         1.998%         acu-func
+power, func                 137.6 mW       137.6 mW       acu-func
+setup slack, worst          20.0 ps        20.0 ps        acu-func
+hold slack, worst           8.2 ps         8.2 ps         acu-func
+mutants, all modules        27 of 30       27 of 30       acu-func
+mutants, control logic      18 of 20       18 of 20       acu-func
 drop, shift, VDD            0.23629%       0.23629%       acu-shift-ir
 drop, shift, VSS            0.24929%       0.24929%       acu-shift-ir
 power, shift                19.09 mW       19.09 mW       acu-shift-ir
@@ -58,3 +66,7 @@ utilization 52.8%, 48 chains of 490 to 491 flops).
 What was not run: the whole run of the shift variant at this commit. Its
 other checks read the same files as the functional variant's, and two whole
 runs side by side do not fit in the machine's memory.
+
+The CI's two parts now run side by side (f6376c1). A local run of
+``.ci/run`` at 0cd9c1c passed in 15 minutes, beside this whole run's timing
+audits; the last serial CI run took 1,383 s.
