@@ -52,8 +52,10 @@ Clocks and resets
 ``clk_sm`` and ``clk_fab`` are asynchronous to each other. Every crossing
 inside the block goes through a two-flop synchronizer or a word held under
 one. ``sm_rst_n`` and ``fab_rst_n`` may assert at any time and are
-synchronized inside. The L1 must take the same ``sm_rst_n`` as the ACU, since
-an SM reset drops the requests outstanding on both sides.
+synchronized inside. ``STATUS`` bit 16 shows a clk_sm reset when ``sm_rst_n``
+is low for at least two clk_fab cycles. The L1 must take the same
+``sm_rst_n`` as the ACU, since an SM reset drops the requests outstanding on
+both sides.
 
 Port budgets count from the mean clock arrival at the block's port registers:
 

@@ -13,9 +13,12 @@ counts.
 This page gives what is seen at the ports and registers. Internal structure is
 in the plan (doc/plan.rst). All functional ports but the AHB ones are
 synchronous to ``clk_sm`` and sampled on its rising edge. A transfer on a
-valid/ready pair happens at a rising edge at which both are high. Cycle numbers
-below count rising edges of the port's clock, and "cycle t" is the interval
-that ends at edge t.
+valid/ready pair happens at a rising edge at which both are high. The ready
+outputs are registers, so ``cp_valid``, ``lsu_valid`` and ``l1_ret_valid``
+may change or fall before their transfer is accepted. The rule that no other
+transfer comes between the beats of one copy still holds. Cycle numbers below
+count rising edges of the port's clock, and "cycle t" is the interval that
+ends at edge t.
 
 Parameters
 ----------
@@ -153,10 +156,12 @@ groups are incomplete. ``cp_op`` = 3 is accepted and has no effect.
 inputs of the same cycle. It is low:
 
 * in every cycle in which the clk_sm domain is in reset,
-* while ``COPY_EN`` is 0 in the clk_sm domain,
+* while ``COPY_EN`` is 0 in the clk_sm domain, which after a write that
+  clears it is from at most 17 clk_sm cycles after its data phase,
 * while a commit is held for a free group (below),
 * while both warp buffers are occupied and no copy is partly received. A copy
-  that has started is always able to send its remaining beats.
+  that has started is always able to send its remaining beats while
+  ``COPY_EN`` is 1.
 
 Lanes
 ~~~~~
@@ -192,12 +197,12 @@ Each warp has four commit groups used as a ring. One of them is open. A copy
 belongs to the warp's group that was open when its beat 0 was accepted. A
 commit closes the open group and opens the next one.
 
-A group is complete when every copy in it has landed (every byte written to
-its bank) and every older group of the warp is complete. A wait with count N
-releases once at most N of the warp's committed groups are incomplete. Because
-groups complete in order, these are always the N newest committed groups.
-A commit with no copy in its group makes an empty group, which completes as
-soon as the older ones have.
+A group is complete when every copy in it has landed (every byte written to its
+bank) and every older group of the warp is complete. A wait with count N
+releases once at most N of the warp's committed groups are incomplete. Groups
+committed after the wait count too. Because groups complete in order, these are
+always the N newest committed groups. A commit with no copy in its group makes
+an empty group, which completes as soon as the older ones have.
 
 A warp can have at most four groups that are not complete, the open one
 included. A commit that would open a fifth group is accepted and held: from
@@ -213,7 +218,9 @@ earlier than two cycles after the wait is accepted, and:
 * otherwise at most 4 cycles after the last bank write that lets it release.
   Seen at the ports, with no LSU access to the banks concerned and no other
   copy traffic, that is at most 12 cycles after the last L1 beat of the groups
-  concerned is accepted.
+  concerned is accepted, and 3 more for each further row write that those
+  groups leave at one bank. A copy whose requests are all completed locally
+  lands within 12 + 3n cycles of its last beat, for n requests.
 
 A warp must not send a second wait before the first has released. If it does,
 the second replaces the first and one release is given. Copies and commits of
@@ -240,11 +247,12 @@ every cycle.
 
 A beat whose tag has no request outstanding, or whose half was not asked for
 or has already been returned, is accepted and dropped. It writes nothing and
-changes no count.
+changes no count but ``BEATS``.
 
 At most ``REQ_LIMIT`` requests are outstanding, counting from acceptance on
 ``l1_req_*`` to the processing of the request's last beat. Requests completed
-locally count too.
+locally count too. Requests already formed when a lower limit arrives, at most
+two, are still sent, and the limit holds once none of them waits at the port.
 
 LSU port
 --------
@@ -271,7 +279,7 @@ covers the whole 32-byte row takes one bank cycle. A partial one reads the row
 in one free cycle and writes the merged row in a later free cycle; if an LSU
 write to the same row is performed in between, the row is read again.
 
-Once the oldest copy write waiting at a bank has waited 32 cycles, the bank
+Once a copy write waiting at a bank has been the oldest for 32 cycles, the bank
 keeps ``lsu_ready[b]`` low for two consecutive cycles (one for a whole-row
 write), not counting the low cycle after an accepted write. The two bank cycles
 that this frees come back to back, so the read and the write of the merge
@@ -279,8 +287,10 @@ cannot be split by an LSU write, and the copy write retires. A bank that the
 LSU writes as often as ``lsu_ready`` allows therefore still retires one copy
 write at least every 40 cycles.
 
-Bytes written both by a copy and by the LSU before the copy's wait releases
-end with either value.
+When the LSU and a copy write the same bytes, an LSU write accepted before
+the copy's lane is accepted is overwritten by the copy. One accepted after
+that and before the release of the wait that covers the copy leaves either
+value, and one accepted after the release wins.
 
 AHB-Lite slave
 --------------
@@ -299,7 +309,8 @@ Address Name        Type Reset  Fields
 0x008   STATUS      RO   0      bits [8:0] requests in flight; bit 16 the
                                 clk_sm domain is in reset
 0x00C   COPIES      RO   0      copies accepted (beat 3 of a copy)
-0x010   REQUESTS    RO   0      requests issued, local ones included
+0x010   REQUESTS    RO   0      requests formed, local ones included,
+                                counted before the L1 accepts them
 0x014   BEATS       RO   0      L1 beats accepted, dropped ones included
 0x018   WRITES      RO   0      copy row writes retired in the banks
 0x01C   RELEASES    RO   0      wait releases
@@ -307,7 +318,8 @@ Address Name        Type Reset  Fields
 
 Unused bits read 0. ``REQ_LIMIT`` acts as 1 when it is 0 and as the number of
 tags when it is larger. Writing it below the number of requests in flight
-cancels nothing; no request issues until fewer than the limit are in flight.
+cancels nothing. The at most two requests already formed are still sent, and
+no further request is formed until fewer than the limit are in flight.
 
 The counts are 32 bits wide and wrap. They count in the clk_sm domain while
 ``COUNT_EN`` is 1 there, and are copied into the clk_fab domain as a snapshot
@@ -347,15 +359,18 @@ The L1 shares ``sm_rst_n`` and drops its requests too. A beat that still
 arrives afterwards is dropped as above.
 
 A reset of the clk_fab domain alone sets CTRL and REQ_LIMIT to their reset
-values, which the clk_sm domain takes within 16 cycles, and clears the
-snapshot. Copies in progress go on and complete. An address phase that the
-bus presents while the clk_fab domain is in reset is recorded; ``hreadyout``
-stays low until the reset ends and the transfer is then performed.
+values, which the clk_sm domain takes within 16 clk_sm cycles after the reset
+ends, and clears the snapshot. Copies in progress go on and complete. An
+address phase that the bus presents while the clk_fab domain is in reset is
+recorded; ``hreadyout`` stays low until the reset ends and the transfer is then
+performed. A transfer in its data phase when the reset asserts is held the same
+way and performed after it.
 
 A read of a count while the clk_sm domain is in reset returns the last
-snapshot, with no wait state, and ``STATUS`` bit 16 is 1. Bit 16 follows the
-clk_sm domain's reset within three clk_fab cycles. After a clk_fab reset it
-reads 0 until it has caught up.
+snapshot, with no wait state, and ``STATUS`` bit 16 is 1. Bit 16 shows a clk_sm
+reset when ``sm_rst_n`` is low for at least two clk_fab cycles, and follows the
+domain's reset within three clk_fab cycles. After a clk_fab reset it reads 0
+until it has caught up.
 
 Modes
 -----
@@ -385,12 +400,14 @@ Case                                             Outcome
 LSU and copy write on one bank in one cycle      the LSU is served; the copy write waits
 LSU write and copy write on one row, partial     the copy reads the row again after the LSU
 copy write read before the LSU write             write, so the LSU's other bytes survive
-LSU and copy on the same bytes before the wait   either value; the bytes become the copy's
-releases                                         once the copy's group is complete, unless
-                                                 the LSU writes them after that
+LSU write and copy on the same bytes             the copy's value if the LSU write is accepted
+                                                 before the copy's lane, either value if
+                                                 after that and before the release of the
+                                                 wait that covers the copy, the LSU's value
+                                                 if after that release
 LSU write, then an access on the next cycle      ``lsu_ready`` is low on the next cycle; an
                                                  access one cycle later sees the write
-Copy write waiting 32 cycles                     two reserved bank cycles, see above
+Copy write the oldest at its bank for 32 cycles  two reserved bank cycles, see above
 Two lanes of one copy on the same bytes          one of the values; which is free
 Two copies on the same bytes, no wait between    one of the values; which is free
 Two copies on the same bytes, a released wait    the later copy's value
@@ -404,7 +421,8 @@ Copy with no valid lane                          accepted; adds nothing to its g
 Lane with source size 0                          writes z zero bytes
 Request whose lanes all have source size 0       not sent; completed locally
 Beat for a tag with nothing outstanding          accepted and dropped
-``REQ_LIMIT`` written below the number in flight no cancellation; issue resumes below it
+``REQ_LIMIT`` written below the number in flight no cancellation; up to two formed requests
+                                                 are still sent, and issue resumes below it
 Count read while clk_sm is in reset              last snapshot, OKAY, no wait state
 AHB address phase during clk_fab reset           held, performed after the reset
 Reset of one domain alone                        see Resets

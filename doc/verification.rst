@@ -94,12 +94,16 @@ later must see the released copies. A byte never written since the start may
 read as anything, and in four states as unknown.
 
 A wait covers the groups that were committed when it was accepted, less its
-``N`` newest. A release must not come before every lane of those groups with
-source data has had its beat accepted, which is how the bench sees that groups
-complete in order. It must come within 4 cycles when the covered groups were
+``N`` newest, and groups committed after it count too. A release must not come
+before every lane of the groups committed when it was accepted, less the
+``N`` newest, has had its beat accepted, which is how the bench sees that
+groups complete in order. Release bounds use the groups committed after the
+wait as well. A release must come within 4 cycles when the covered groups were
 known to be complete at the wait (earlier releases, empty groups, copies with
 no valid lane). With no LSU access to the banks concerned and no other copy
-traffic, it must come within 12 cycles after the last beat of those groups.
+traffic, the bench holds it to 12 cycles after the last beat of those groups.
+It does not add the 3 cycles that the specification allows for each further
+row write at one bank, nor check the bound for copies completed locally.
 
 The clk_sm copy of each setting is modelled as the value it surely has and the
 newer values it may already have taken, for 16 cycles after an AHB write or
@@ -380,24 +384,12 @@ survived. Three of them are now caught:
 Choices where the specification is open
 ----------------------------------------
 
-* Commits after a wait: the model takes the groups covered by a wait as those
-  committed when it was accepted, which holds whether later commits are
-  counted or not. Release bounds use the later of the two readings.
 * A copy's bytes may land from the cycle its lane is accepted, including while
   an LSU read accepted just before is still in its five-cycle pipeline.
-* An LSU write and a copy on the same byte leave either value only when the LSU
-  wrote after the copy's lane was accepted. An LSU write before that is simply
-  overwritten by the copy.
 * A clk_sm reset may or may not land a copy write in progress, and also an LSU
   write accepted in the 4 cycles before it. It leaves every other byte alone.
 * The 40-cycle progress figure counts one copy write for each row that a beat
   writes.
-* ``BEATS`` counts dropped beats, as the register table says; "changes no count"
-  is read as the group counts.
-* After a clk_fab reset the clk_sm domain has 16 cycles from the end of the
-  reset to take the reset values of the settings.
-* A transfer in its data phase when the clk_fab reset asserts ends after the
-  reset with a response and data that are not checked.
 * An ERROR transfer changes no register.
 
 What is not checked
@@ -415,6 +407,8 @@ What is not checked
   ``dr_progress`` counts them for a single row only.
 * ``REQUESTS`` and ``WRITES`` are checked as ranges, ``STATUS`` in-flight only
   as 0 when idle, and no count is run to its wrap.
+* The response and data of a transfer in its data phase when the clk_fab
+  reset asserts.
 * Scan chains and capture mode: ``scan_out`` is 0 in the RTL, and the chains
   are checked by the shift simulation after stitching.
 * The clocks keep one phase relation; other phases of clk_fab against clk_sm are
