@@ -830,6 +830,119 @@
   endtask
 
   // ====================================================================
+  // leaving test mode after a shift and a capture with random inputs: the
+  // banks keep every row written before it
+
+  bit tester_run = 1'b0;
+
+  // Random values on every input but the clocks, test_mode and scan_en,
+  // changed 0.05 cycle after the agents have driven theirs so that these
+  // win. The reset inputs are high seven times in eight, as in a tester's
+  // shift; with them low half the time most registers would sit in reset.
+  task automatic tester_inputs();
+    while (tester_run) begin
+      @(negedge clk_sm);
+      #(period_ns * 0.05);
+      if (!tester_run)
+        break;
+      sm_rst_n = random_range(0, 7) != 0;
+      fab_rst_n = random_range(0, 7) != 0;
+      scan_in = {16'(random_word()), random_word()};
+
+      cp_valid = 1'(random_word());
+      cp_op = 2'(random_word());
+      cp_warp = 6'(random_word());
+      cp_beat = 2'(random_word());
+      cp_wait_count = 2'(random_word());
+      cp_lane_valid = 8'(random_word());
+      for (int i = 0; i < 12; i++)
+        cp_gaddr[32*i +: 32] = random_word();
+      for (int i = 0; i < 4; i++)
+        cp_saddr[32*i +: 32] = random_word();
+      cp_size = 16'(random_word());
+      cp_srcsize = {8'(random_word()), random_word()};
+
+      lsu_valid = 8'(random_word());
+      lsu_write = 8'(random_word());
+      lsu_row = {random_word(), random_word()};
+      lsu_half = 8'(random_word());
+      for (int i = 0; i < 32; i++)
+        lsu_wdata[32*i +: 32] = random_word();
+      for (int i = 0; i < 4; i++)
+        lsu_wmask[32*i +: 32] = random_word();
+
+      l1_req_ready = 1'(random_word());
+      l1_ret_valid = 1'(random_word());
+      l1_ret_tag = TAG_W'(random_word());
+      l1_ret_half = 1'(random_word());
+      for (int i = 0; i < 16; i++)
+        l1_ret_data[32*i +: 32] = random_word();
+
+      ahb_hsel = 1'(random_word());
+      ahb_haddr = 12'(random_word());
+      ahb_htrans = 2'(random_word());
+      ahb_hwrite = 1'(random_word());
+      ahb_hsize = 3'(random_word());
+      ahb_hwdata = random_word();
+      ahb_phase_ours = 1'b0;
+      ahb_phase_other_busy = 1'(random_word());
+    end
+  endtask
+
+  task automatic test_mode_exit();
+    int rows[$];
+    watchdog_cycles = 4000;
+    start_bench();
+    all_rows(rows);
+    init_rows(rows, 8'hff);
+    cycles(20);
+
+    // The RTL has no scan chains, so its registers take random state from
+    // clk_sm, which runs through shift and capture with the inputs random.
+    stop_functional_clocks();
+    test_mode = 1'b1;
+    #10.0;
+    scan_en = 1'b1;
+    #10.0;
+    sm_clock_on = 1'b1;
+    tester_run = 1'b1;
+    fork
+      tester_inputs();
+    join_none
+    @(negedge clk_sm);
+    #(period_ns * 0.25);
+    shift_run = 1'b1;
+    fork
+      test_clock(0, 0.0);
+      test_clock(1, 3.333);
+      test_clock(2, 6.667);
+    join_none
+    #400.0;
+    shift_run = 1'b0;
+    #20.0;
+    @(negedge clk_sm);
+    #(period_ns * 0.25);
+    scan_en = 1'b0;
+    #10.0;
+    tclk0 = 1'b1;
+    #5.0;
+    tclk0 = 1'b0;
+    #20.0;
+
+    // stop every clock, reset both domains, then leave test mode
+    tester_run = 1'b0;
+    stop_functional_clocks();
+    assert_sm_reset();
+    assert_fab_reset();
+    #10.0;
+    test_mode = 1'b0;
+    #10.0;
+    resets_after_test_mode();
+
+    readback(rows, 8'hff);
+  endtask
+
+  // ====================================================================
   // commits, groups and waits (DR-1, DR-3, groups in order, empty groups)
 
   task automatic test_dr_groups();
@@ -1795,6 +1908,138 @@
   endtask
 
   // ====================================================================
+  // beats for requests that the L1 has not accepted yet
+
+  // The L1 may take a request in any cycle it is offered, so a tag must
+  // not be offered while a request with that tag is outstanding. Checked
+  // 0.3 cycle into each cycle, once the model has taken the transfers of
+  // the edge before.
+  bit tag_watch = 1'b0;
+
+  task automatic watch_request_tags();
+    while (tag_watch) begin
+      @(negedge clk_sm);
+      #(period_ns * 0.3);
+      if (tag_watch && !sm_in_reset() && l1_req_valid === 1'b1 && model.outstanding.exists(int'(l1_req_tag))) begin
+        fail($sformatf("l1_req_tag %0d offered while its request for line %011h is outstanding", l1_req_tag,
+                       model.outstanding[int'(l1_req_tag)].line));
+        tag_watch = 1'b0;
+      end
+    end
+  endtask
+
+  // lets exactly one waiting request through, then holds l1_req_ready low
+  task automatic accept_one_request();
+    int accepted = l1_requests_accepted;
+    while (!l1_req_waiting)
+      @(posedge clk_sm);
+    l1_req_low_until = edge_count + 1;
+    @(posedge clk_sm);
+    l1_req_low_until = NEVER;
+    if (l1_requests_accepted != accepted + 1)
+      fail($sformatf("%0d requests accepted in one cycle of l1_req_ready", l1_requests_accepted - accepted));
+  endtask
+
+  task automatic test_stray_beats();
+    bit [40:0] line;
+    bit [40:0] lines[6];
+    int rows[$] = '{0, 1};
+    int half;
+    int port_tag;
+    int accepted_tag = -1;
+    watchdog_cycles = 4000;
+    start_bench();
+    l1_latency_min = 15;
+    l1_latency_max = 15;
+    l1_in_order = 1'b0;
+    lsu_probe = 1'b1;
+    tag_watch = 1'b1;
+    fork
+      watch_request_tags();
+    join_none
+
+    // One 16-byte lane, whose request waits at the port while a beat with
+    // its tag and half is taken. The beat must be dropped, and only the
+    // line's own beat lets the wait release.
+    line = 48'h1234_5678_9a00 >> 7;
+    l1_hold[line] = NEVER;
+    l1_req_low_until = NEVER;
+    lanes_clear();
+    lane_set(0, 48'h1234_5678_9a00, 16'h0040, 2, 16);
+    push_copy(0);
+    push_commit(0);
+    push_wait(0, 0);
+    while (!l1_req_waiting)
+      @(posedge clk_sm);
+    cycles(2);
+    half = l1_req_held_sector[0] ? 0 : 1;
+    $display("stray_beats: beat for tag %0d half %0d while its request waits at the port", l1_req_held_tag, half);
+    present_stale_beat(l1_req_held_tag, half);
+    while (l1_presenting)
+      @(posedge clk_sm);
+
+    // the request is taken two cycles after the beat
+    l1_req_low_until = edge_count + 2;
+    while (l1_requests_accepted == 0)
+      @(posedge clk_sm);
+    cycles(15);
+    release_after_line(0, line);
+
+    // Six lanes on six lines (the last two in the upper half) and
+    // REQ_LIMIT 4. One request is accepted, the next waits at the port and
+    // more may wait inside the unit, where the ports do not show them.
+    // Beats of both halves on every tag but the accepted one and the one at
+    // the port must all be dropped.
+    ahb_write(REG_REQ_LIMIT, 4);
+    cycles(20);
+    l1_req_low_until = NEVER;
+    lanes_clear();
+    for (int k = 0; k < 6; k++) begin
+      bit [47:0] g = 48'h1234_5679_0000 + 48'(k) * 48'h80 + 48'(16 * k);
+      lines[k] = g[47:7];
+      l1_hold[lines[k]] = NEVER;
+      lane_set(k, g, 16'(1 << 8 | k << 5 | 16 * (k % 2)), 2, 16);
+    end
+    push_copy(1);
+    push_commit(1);
+    push_wait(1, 0);
+    accept_one_request();
+    while (!l1_req_waiting)
+      @(posedge clk_sm);
+    cycles(4);
+    port_tag = l1_req_held_tag;
+    foreach (model.outstanding[t])
+      accepted_tag = t;
+    $display("stray_beats: beats for every tag but %0d (accepted) and %0d (at the port)", accepted_tag, port_tag);
+    for (int t = 0; t < TAGS; t++)
+      for (int h = 0; h < 2; h++)
+        if (!model.outstanding.exists(t) && t != port_tag)
+          present_stale_beat(t, h);
+    while (l1_presenting)
+      @(posedge clk_sm);
+
+    // the L1 takes what the limit allows and keeps the lines a while
+    l1_req_low_until = 0;
+    begin
+      int quiet = 0;
+      int seen = l1_requests_accepted;
+      while (quiet < 20) begin
+        @(posedge clk_sm);
+        quiet = (l1_requests_accepted == seen) ? quiet + 1 : 0;
+        seen = l1_requests_accepted;
+      end
+    end
+    for (int k = 0; k < 6; k++)
+      l1_hold[lines[k]] = 0;
+    wait_release(1, 200);
+
+    tag_watch = 1'b0;
+    ahb_write(REG_REQ_LIMIT, TAGS);
+    readback(rows, 8'hff);
+    check_counts();
+  endtask
+
+  // ====================================================================
   // AHB registers: map, responses, enables
 
   task automatic test_registers();
@@ -1933,6 +2178,8 @@
       "lanes":          test_lanes();
       "registers":      test_registers();
       "warp_groups":    test_warp_groups();
+      "stray_beats":    test_stray_beats();
+      "test_exit":      test_mode_exit();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(10);
