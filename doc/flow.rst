@@ -250,8 +250,8 @@ becomes SDFHx1 or SDFLx1 of the same threshold voltage, with D, CLK and QN
 kept, SE on the scan_en net and SI on a tie-low. One TIELO serves 32 flops
 (SCAN_TIE_FANOUT); the tie nets are dont_touch until the chains are stitched,
 because repair would otherwise give every SI pin a tie cell of its own (one
-per flop, about 1,700 um2). The reset synchronizers' DFFASRHQNx1 flops stay
-as they are, and the ICGs stay ICGs. repair_design runs with -case_ports so
+per flop, about 1,700 um2). The DFFASRHQNx1 flops of the reset synchronizers
+and the banks' test hold stay as they are, and the ICGs stay ICGs. repair_design runs with -case_ports so
 that scan_en and test_mode, which are under case analysis, get buffer trees.
 
 

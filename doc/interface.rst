@@ -384,6 +384,7 @@ capture      1         0       tclk0 for every flop
 ============ ========= ======= =================================================
 
 The SRAMs are deselected whenever ``test_mode`` is 1 and keep their contents.
+They stay deselected after test mode until the clk_sm domain's reset ends.
 While ``test_mode`` is 1 each reset input acts on its domain directly, without
 the synchronizer, so the ready and valid outputs of a domain are low exactly
 while its reset input is low.

@@ -156,9 +156,10 @@ tclk0..tclk2    10 ns      left                         shift, rising at 0,
 
 Each reset synchronizer asserts its domain's reset asynchronously through the
 kit's asynchronous-reset flop and releases it on the second clock edge after
-the reset input rises. It is left out of scan and bypassed in test mode, so the tester drives the reset
-directly. Every other flop has a synchronous reset or none, because no ASAP7
-scan flop has an asynchronous one. The domain's reset also opens every clock
+the reset input rises. It is left out of scan and bypassed in test mode, so
+the tester drives the reset directly. Every other flop but the banks' test
+hold (below) has a synchronous reset or none, because no ASAP7 scan flop has
+an asynchronous one. The domain's reset also opens every clock
 gate, so gated flops are reset too.
 
 Crossings between clk_fab and clk_sm are two-flop synchronizers on single
@@ -173,6 +174,14 @@ are inserted by the scan step after the first placement, not in the RTL, and
 are transparent in functional mode for equivalence. The chip's test controller
 stops all three phases low while ``scan_en`` changes, so the multiplexers
 never switch a running clock.
+
+The SRAMs are deselected while ``test_mode`` is 1. When test mode ends, the
+LSU write stages, which have no reset so that a write accepted before a reset
+is still performed, and the copy queues hold scan data, and they would write
+a bank row at the first clk_sm edges. So each bank wrapper has a test-hold
+flop, set directly by ``test_mode`` and cleared at the first clk_sm edge after
+the domain's reset ends, which keeps the bank deselected until then. It is a
+DFFASRHQNx1 like the reset synchronizers' flops and stays out of scan.
 
 Timing budgets
 --------------
@@ -290,7 +299,8 @@ scan step runs in three parts:
 
 * After the floorplan every DFFHQN becomes an SDFHx1 of the same threshold
   voltage, its SI on a tie until stitching. The reset synchronizers' eight
-  asynchronous-reset flops have no scan twin and stay out of the chains.
+  asynchronous-reset flops and the eight test-hold flops have no scan twin
+  and stay out of the chains.
 * After the first global placement each clock-gate domain (a gate and all its
   registers) and each ungated register is placed along the L by its mean
   location: down the left arm from its top, then along the bottom arm from its

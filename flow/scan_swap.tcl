@@ -5,7 +5,8 @@ set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set tie_fanout $::env(SCAN_TIE_FANOUT)
 
-# The reset synchronizers' DFFASRHQN flops have no scan twin and stay.
+# The DFFASRHQN flops of the reset synchronizers and of the banks' test hold
+# have no scan twin and stay.
 set plain {}
 foreach inst [$block getInsts] {
     if {[regexp {^DFF(H|L)QNx\d_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> edge vt]} {

@@ -121,6 +121,11 @@ module acu #(
     assign rel_valid     = unit_rel_valid & {48{~rst_sm_port}};
     assign ahb_hreadyout = unit_hreadyout & ~rst_fab_port;
 
+    // requests taken by the L1, as the port sees them
+    wire        l1_req_taken;
+
+    assign l1_req_taken = l1_req_valid & l1_req_ready;
+
     // settings in clk_sm and event counts
     wire             set_copy_en;
     wire [8:0]       set_req_limit;
@@ -308,6 +313,9 @@ module acu #(
         .issue_valid     (rt_issue_valid),
         .issue_tag       (rt_issue_tag),
         .issue_halves    (rt_issue_halves),
+        .l1_req_taken    (l1_req_taken),
+        .l1_req_tag      (l1_req_tag),
+        .l1_req_sector   (l1_req_sector),
         .tag_free_valid  (tag_free_valid),
         .tag_free_tag    (tag_free_tag),
         .pt_rd_valid     (pt_rd_valid),

@@ -277,6 +277,7 @@ module acu_bank_slice (
 
     acu_bank_ram u_ram (
         .clk        (clk),
+        .rst        (rst),
         .test_mode  (test_mode),
         .enable     (lsu_cycle | copy_write | copy_read),
         .write      (write_phase | copy_write),

@@ -20,10 +20,13 @@ module acu_return #(
     input  wire                               l1_ret_half,
     input  wire [511:0]                       l1_ret_data,
 
-    // requests issued by the coalescer
+    // requests issued by the coalescer, and those the L1 accepts
     input  wire                               issue_valid,
     input  wire [$clog2(1024/LANES)-1:0]      issue_tag,
     input  wire [1:0]                         issue_halves,
+    input  wire                               l1_req_taken,
+    input  wire [$clog2(1024/LANES)-1:0]      l1_req_tag,
+    input  wire [1:0]                         l1_req_sector,
     output reg                                tag_free_valid,
     output reg  [$clog2(1024/LANES)-1:0]      tag_free_tag,
 
@@ -176,11 +179,31 @@ module acu_return #(
     end
 
     // halves outstanding and local requests, one set a tag
-    // An accepted beat claims its half in the cycle after it is taken, so a
-    // repeated half finds it gone, and the later of two halves finds the
-    // other one gone and is the request's last. A tag is issued again only
-    // after its last half has been through the lane stage, so a late copy
-    // of a beat cannot be taken for the new request.
+    // A request's halves become outstanding when the L1 accepts it, not when
+    // it is formed, because it can wait in the coalescer's queue while beats
+    // with its tag still arrive. The acceptance is registered first, so the
+    // halves are set one edge later. A beat is checked in the cycle after it
+    // is taken, so a beat taken one cycle after its request still finds
+    // them, and one taken with its request does not. An accepted beat claims
+    // its half in that cycle, so a repeated half finds it gone, and the
+    // later of two halves finds the other one gone and is the request's
+    // last. A tag is formed again only after its last half has been through
+    // the lane stage, so a late copy of a beat cannot be taken for the new
+    // request.
+
+    reg              taken_valid;
+    reg  [TAG_W-1:0] taken_tag;
+    reg  [1:0]       taken_sector;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            taken_valid <= 1'b0;
+        end else begin
+            taken_valid <= l1_req_taken;
+        end
+        taken_tag <= l1_req_tag;
+        taken_sector <= l1_req_sector;
+    end
 
     reg  [TAGS-1:0]  outstanding_low;
     reg  [TAGS-1:0]  outstanding_high;
@@ -235,10 +258,12 @@ module acu_return #(
     generate
         for (tag = 0; tag < TAGS; tag = tag + 1) begin : g_tag
             wire issue_hit;
+            wire taken_hit;
             wire clear_hit;
             wire take_hit;
 
             assign issue_hit = issue_valid & (issue_tag == tag);
+            assign taken_hit = taken_valid & (taken_tag == tag);
             assign clear_hit = new_valid & new_group[tag / 16] & new_index[tag % 16];
             assign take_hit = local_take & (local_tag == tag);
 
@@ -246,11 +271,9 @@ module acu_return #(
                 if (rst) begin
                     outstanding_low[tag] <= 1'b0;
                     outstanding_high[tag] <= 1'b0;
-                    local_pending[tag] <= 1'b0;
-                end else if (issue_hit) begin
-                    outstanding_low[tag] <= issue_halves[0];
-                    outstanding_high[tag] <= issue_halves[1];
-                    local_pending[tag] <= ~|issue_halves;
+                end else if (taken_hit) begin
+                    outstanding_low[tag] <= taken_sector[0];
+                    outstanding_high[tag] <= taken_sector[1];
                 end else begin
                     if (clear_hit & ~new_half) begin
                         outstanding_low[tag] <= 1'b0;
@@ -258,9 +281,16 @@ module acu_return #(
                     if (clear_hit & new_half) begin
                         outstanding_high[tag] <= 1'b0;
                     end
-                    if (take_hit) begin
-                        local_pending[tag] <= 1'b0;
-                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    local_pending[tag] <= 1'b0;
+                end else if (issue_hit) begin
+                    local_pending[tag] <= ~|issue_halves;
+                end else if (take_hit) begin
+                    local_pending[tag] <= 1'b0;
                 end
             end
         end
