@@ -72,7 +72,6 @@
     "plusargs": [
       "+test=workload",
       "+test=shift_power",
-      "+test=test_exit",
       "+test=reset_sm",
       "+test=reset_fab",
       "+test=dr_groups",
@@ -81,7 +80,6 @@
       "+test=lanes",
       "+test=registers",
       "+test=warp_groups",
-      "+test=stray_beats",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

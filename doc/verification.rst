@@ -239,7 +239,7 @@ Run                Stimulus                                                     
                    tags below it held in the L1 by another warp in
                    two-half requests; then a beat of each half on every tag
                    with nothing outstanding
-``stray_beats``    one 16-byte lane whose request waits at the port with        beats for requests not
+``lanes``, end     one 16-byte lane whose request waits at the port with        beats for requests not
                    ``l1_req_ready`` low while a beat of its tag and half is     yet accepted, tags
                    taken; the request is accepted two cycles later and its      offered, ``REQ_LIMIT``
                    line held 15 cycles, then the release must follow the
@@ -249,8 +249,8 @@ Run                Stimulus                                                     
                    takes what the limit allows and keeps the lines until no
                    more requests come. No tag may be offered while a request
                    with that tag is outstanding. Run at each width too
-``test_exit``      every row of every bank written; clocks stopped low,         banks kept through test
-                   ``test_mode``, ``scan_en``; 400 ns of shift on ``tclk0..2``  mode, state that test
+``shift_power``,   every row of every bank written; clocks stopped low,         banks kept through test
+end                ``test_mode``, ``scan_en``; 400 ns of shift on ``tclk0..2``  mode, state that test
                    and a capture on ``tclk0``, with clk_sm running and every    mode leaves behind
                    other input random (the resets high seven times in eight);
                    clocks stopped, both resets asserted, ``test_mode`` 0,
@@ -267,7 +267,7 @@ Run                Stimulus                                                     
 
 ``make bench-lanes4`` and ``make bench-lanes8`` run ``workload`` and
 ``random`` (seed 3) at each width for DR-6, whichever is the default, and
-``stray_beats``, whose tags are one bit narrower at 8 lanes.
+``lanes``, whose tags are one bit narrower at 8 lanes.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -290,14 +290,14 @@ copy with no valid lane                                ``dr_groups``, ``lanes``
 lane or request with source size 0                     ``lanes``, ``random``
 beat for a tag with nothing outstanding                ``lanes``, ``reset_sm``, ``random``,
                                                        ``warp_groups`` (every tag, both halves),
-                                                       ``stray_beats`` (requests not yet
+                                                       ``lanes`` (requests not yet
                                                        accepted)
 ``REQ_LIMIT`` written below the number in flight       ``lanes``
 count read while clk_sm is in reset                    ``reset_sm``, ``reset_fab`` (after a
                                                        clk_fab reset)
 AHB address phase during the clk_fab reset             ``reset_fab`` (a write and a read)
 reset of one domain alone                              ``reset_sm``, ``reset_fab``
-``scan_en`` or ``test_mode`` change                    ``shift_power``, ``test_exit`` (stimulus
+``scan_en`` or ``test_mode`` change                    ``shift_power`` (stimulus
                                                        obeys the rule)
 ====================================================== =========================================
 
@@ -411,12 +411,12 @@ Choices where the specification is open
   write accepted in the 4 cycles before it. It leaves every other byte alone.
 * The 40-cycle progress figure counts one copy write for each row that a beat
   writes.
-* The L1 may accept a request in any cycle in which it is offered, so
-  ``stray_beats`` takes an offered tag whose request is still outstanding as
-  an error, without waiting for the acceptance.
-* The specification gives no time for an accepted LSU write to reach its
-  bank. ``test_exit`` therefore leaves 20 idle cycles after its last write
-  before it stops the clocks.
+* The L1 may accept a request in any cycle in which it is offered, so the end
+  of ``lanes`` takes an offered tag whose request is still outstanding as an
+  error, without waiting for the acceptance.
+* The specification gives no time for an accepted LSU write to reach its bank.
+  The end of ``shift_power`` therefore leaves 20 idle cycles after its last
+  write before it stops the clocks.
 * Test mode is not functional use, so the banks must keep their contents
   whatever the inputs do while ``test_mode`` is 1, although the ready outputs
   are high there while the reset inputs are high.
@@ -439,9 +439,9 @@ What is not checked
   as 0 when idle, and no count is run to its wrap.
 * The response and data of a transfer in its data phase when the clk_fab
   reset asserts.
-* A slice's copy queue holding a row when test mode ends. The pending table
-  is deselected in test mode, so no copy row forms there, and ``test_exit``
-  exercises only the LSU write stages.
+* A slice's copy queue holding a row when test mode ends. The pending table is
+  deselected in test mode, so no copy row forms there, and the end of
+  ``shift_power`` exercises only the LSU write stages.
 * Scan chains and capture mode: ``scan_out`` is 0 in the RTL, and the chains
   are checked by the shift simulation after stitching.
 * The clocks keep one phase relation; other phases of clk_fab against clk_sm are

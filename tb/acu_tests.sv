@@ -181,8 +181,8 @@
   endfunction
 
   task automatic start_bench();
-    sm_rst_n = 1'b0;
-    fab_rst_n = 1'b0;
+    assert_sm_reset();
+    assert_fab_reset();
     repeat (4) @(posedge clk_fab);
     #(period_ns * 0.3);
     fab_rst_n = 1'b1;
@@ -2171,15 +2171,19 @@
       "random":         test_random();
       "reset_sm":       test_reset_sm();
       "reset_fab":      test_reset_fab();
-      "shift_power":    test_shift_power();
+      "shift_power": begin
+        test_shift_power();
+        test_mode_exit();
+      end
       "dr_groups":      test_dr_groups();
       "dr_drain":       test_dr_drain();
       "dr_progress":    test_dr_progress();
-      "lanes":          test_lanes();
+      "lanes": begin
+        test_lanes();
+        test_stray_beats();
+      end
       "registers":      test_registers();
       "warp_groups":    test_warp_groups();
-      "stray_beats":    test_stray_beats();
-      "test_exit":      test_mode_exit();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(10);
