@@ -1858,10 +1858,10 @@
     if (longest >= l1_latency_min)
       fail($sformatf("a group took %0d cycles to issue its requests, so not all were in flight", longest));
 
-    // A local request takes the lowest free tag, so with tags 0 to t-1 held
-    // in the L1 the next one completes on tag t. Warp 1 holds the lines,
-    // each asking for both halves into bytes of its own, and warp 0 waits
-    // for each local copy.
+    // Local copies of warp 0 between lines that warp 1 holds in the L1, each
+    // asking for both halves into bytes of its own. The free list keeps its
+    // next tag ready in a register, so the local requests come back to the
+    // same few tags rather than walking through all of them.
     l1_latency_min = 4;
     l1_latency_max = 4;
     for (int t = 0; t < TAGS; t++) begin
@@ -1874,6 +1874,7 @@
       wait_release(0, 60);
       if (t == TAGS - 1)
         break;
+
       void'(push_held_lane(1, next_line++, 16'((96 + t / 16) << 8 | (t % 8) << 5 | 16 * (t / 8 % 2)), 1'b1));
       while (l1_requests_accepted == requests)
         @(posedge clk_sm);
