@@ -229,7 +229,10 @@ resistances), because the placer's own extraction put the clock trees up to
 database with those parasitics: flow/clock_align.tcl compares each branch of
 the clk_sm tree (a clock gate, a leaf buffer or a memory's buffer) with the
 median register, moves a late branch up the tree and gives an early one a
-delay buffer, then sets the clk_fab delay chain against its shift group.
+delay buffer, then sets the clk_fab delay chain against its shift group. A
+memory's buffer that hangs from a distant tree net, where two group regions
+meet, and that a level up would overshoot, takes the nearest tree net above
+the clock gates that brings it inside the limits (R13).
 The nets that changed are routed again, and the placer's repair runs on its
 own extraction for a few rounds, each kept only if it gains. The scan_en
 tree is under case analysis in every mode, so no repair after placement

@@ -72,6 +72,13 @@ proc sinks_below {net} {
     return $sinks
 }
 
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
 # earliest and latest of up to sixteen sinks, spread over the list
 proc branch_span {sinks} {
     set step [expr {max(1, [llength $sinks] / 16)}]
@@ -125,6 +132,15 @@ foreach branch $branches { dict set unique [lindex $branch 0] $branch }
 set branches [dict values $unique]
 puts "clock align: [llength $branches] branches of clk_sm"
 
+# buffers of the clk_sm trees above the clock gates, which a memory's
+# buffer may hang from
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [output_net $inst]
+    if {$output ne "NULL" && ![dict exists $gated [$output getName]]} { lappend tree_buffers $inst }
+}
+
 set late_limit [expr {$sm_median + $::env(CLOCK_ALIGN_LATE)}]
 set early_limit [expr {$sm_median - $::env(CLOCK_ALIGN_EARLY)}]
 set changed_nets {}
@@ -156,6 +172,42 @@ foreach branch $branches {
         incr moved
         puts [format "clock align: %s up %d levels, now about %.1f to %.1f ps" $name $levels $earliest $latest]
         continue
+    }
+
+    # A memory's buffer can hang from a tree net far away, where the group
+    # regions meet, and a level up would overshoot. It takes the nearest
+    # tree net that brings it inside the limits instead, with the wire
+    # delay scaled by distance.
+    if {$latest > $late_limit && [string match clock_macro_buffer_* $name]} {
+        set net [$input getNet]
+        set driver [driver_of $net]
+        lassign [[$input getInst] getLocation] x y
+        lassign [$driver getLocation] dx dy
+        set old_distance [expr {max(1, abs($x - $dx) + abs($y - $dy))}]
+        set old_output [arrival func_ss clk_sm [sta_pin [output_iterm $driver]]]
+        set wire [expr {[arrival func_ss clk_sm [sta_pin $input]] - $old_output}]
+        set best {}
+        foreach candidate $tree_buffers {
+            if {$candidate eq $driver} continue
+            lassign [$candidate getLocation] cx cy
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {[llength $best] && $distance >= [lindex $best 1]} continue
+            if {[catch {arrival func_ss clk_sm [sta_pin [output_iterm $candidate]]} output]} continue
+            set shift [expr {$output + $wire * $distance / $old_distance - $old_output - $wire}]
+            if {$latest + $shift > $late_limit || $earliest + $shift < $early_limit} continue
+            set best [list $candidate $distance $shift]
+        }
+        if {[llength $best]} {
+            lassign $best candidate distance shift
+            set upper [output_net $candidate]
+            lappend changed_nets $net $upper
+            $input disconnect
+            $input connect $upper
+            incr moved
+            puts [format "clock align: %s moved to %s, now about %.1f to %.1f ps" $name [$upper getName] \
+                [expr {$earliest + $shift}] [expr {$latest + $shift}]]
+            continue
+        }
     }
 
     # An early branch gets one delay buffer beside its input, if the span
