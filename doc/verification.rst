@@ -352,22 +352,20 @@ checks are part of ``make ci``.
 ========================== ================== =====================
 Figure                     Value              Run
 ========================== ================== =====================
-lines covered              100% (818 of 818)  ``build/cov/run4``
-branches covered           100% (344 of 344)  ``build/cov/run4``
-mutants, all modules       27 of 30           ``build/signoff/acu-r11``
-mutants, control logic     18 of 20           ``build/signoff/acu-r11``
-twelve runs, sign-off      11.7 s             ``build/cov/bench4``
-twelve runs, Verilator     14.3 s             ``make bench``
-twelve runs, four-state    25.1 s             ``make bench-four-state``
+coverage points            491 of 493, 2 left R13, ``r13-all``
+                           out with a reason
+mutants, all modules       26 of 30           R13, ``r13-all``
+mutants, control logic     18 of 20           R13, ``r13-all``
+twelve runs, Verilator     14.2 s             ``make bench``
+twelve runs, four-state    28.7 s             ``make bench-four-state``
 ========================== ================== =====================
 
 The run times were taken on a shared machine with other jobs running, so they
-are upper figures. ``warp_groups`` takes about 9.5 s of the 14.3 s. The
-mutant figures and the Verilator and four-state times come from commit
-c952a43, the mutants from ``signoff run signoff/acu.toml --only
-lock,design,bench,coverage,mutants,gatesim`` (runs/r11_signoff_bench.txt).
-The sign-off time is from an older bench without the reserved-cycle phase
-of ``dr_progress``, which adds about 1,200 cycles.
+are upper figures. With the machine's 15 cores all busy the four-state runs
+took 42.6 s, over the bench's own 40 s budget. ``warp_groups`` takes about
+9.5 s of the 14.2 s. The coverage and mutant figures come from the sign-off
+command's coverage and mutant checks at 142dc8f (runs/r13_rtl_repairs.rst),
+the run times from commit 6808ecf.
 
 One piece of RTL is excluded from coverage in ``signoff/acu.toml``: the clamp
 that keeps a tracker group count from going below zero. Each event that
@@ -439,6 +437,12 @@ What is not checked
   as 0 when idle, and no count is run to its wrap.
 * The response and data of a transfer in its data phase when the clk_fab
   reset asserts.
+* Local requests on most tags. The local sweep at the end of
+  ``warp_groups`` completes its 256 local requests on tags 1 and 159 only
+  (a probe of the return unit's local takes at 6808ecf), because the free
+  list keeps its next tag ready in a register. A mutant that leaves the
+  local mark of tag 173 set after its pseudo-beat survives for that reason
+  (R13).
 * A slice's copy queue holding a row when test mode ends. The pending table is
   deselected in test mode, so no copy row forms there, and the end of
   ``shift_power`` exercises only the LSU write stages.

@@ -41,6 +41,9 @@ R11   tracker's decode function made    routed    +21.8     0.0        +8.1   0 
       the bench, c952a43
 R12   whole sign-off run at 93ec521     routed    +21.8     0.0        +8.1   0        0     18,496 um2
       (layout of R10)
+R13   two RTL repairs (22a060a),        routed    +7.4      0.0        +9.5   0        0     18,350 um2
+      rebuilt from synthesis, memory
+      clock buffers moved (142dc8f)
 ===== ================================= ========= ========= ========== ====== ======== ===== ===========
 
 From R04 on, WNS, TNS and hold are the worst over the three modes at SS and
@@ -90,6 +93,11 @@ Records
   the shift workload's power and drop, and the project's own checks at
   93ec521, on R10's layout; r12_signoff_func.txt and
   r12_signoff_shift_ir.txt are excerpts of the two runs.
+* r13_rtl_repairs.rst: the repairs of beats taken before their request was
+  accepted and of the bank write at the end of test mode, the rebuild from
+  synthesis, the memory clock buffers that the alignment stage now moves,
+  and the sign-off checks on R13 (no whole run yet), with the excerpts
+  r13_signoff_func.txt and r13_signoff_shift_ir.txt.
 * bench_pin_checks.rst: checks at the pins of the clock gates and the
   macros that caught the five surviving mutants, and why the sign-off's
   design check made us withdraw them.
@@ -100,5 +108,6 @@ Records
 Picture
 -------
 
-acu_routed.png is R08's final layout (R09 differs in three cells), drawn from its DEF at 0.3 um a pixel
-with fill and supplies hidden. acu_placed.png is R02's placed design.
+acu_routed.png is R13's final layout, drawn from its DEF by ``make
+final-picture`` (flow/picture.tcl) at 0.25 um a pixel with fill and supplies
+hidden. acu_placed.png is R02's placed design.
