@@ -81,10 +81,12 @@ edge in shift. In capture every group runs on ``tclk0``.
 The test controller must stop all three test clocks low while ``scan_en``
 changes, and change ``test_mode`` only with every clock stopped: the group
 clock multiplexers at the clock roots then never switch a running clock.
-``test_mode`` deselects the SRAMs, and they stay deselected until the clk_sm
-domain's reset ends after test. After test, both resets must be applied
-before functional use. In shift and capture every port has a 2 ns budget
-against its test clock (``tclk0`` for the functional ports).
+``test_mode`` deselects the SRAMs. The banks stay deselected until the end
+of the first clk_sm domain reset in progress when ``test_mode`` falls or begun
+after it, so the resets may be applied before or after ``test_mode`` falls,
+with the clocks running or not. Both resets must be applied before functional
+use. In shift and capture every port has a 2 ns budget against its test clock
+(``tclk0`` for the functional ports).
 
 The chain-group map (``handoff/scan_chains.csv``) gives each chain's
 elements in order from its scan input: chain, group, position, instance,
@@ -92,9 +94,9 @@ cell and functional clock (``lockup`` for the latch). Every flop is an
 SDFHx1-class flop whose only output is QN, so each hop inverts: a chain of n
 flops returns its input inverted when n is odd. Chain 16, in group 1, holds
 the 239 clk_fab flops at its end behind a lockup latch that opens while its
-clock is low. The eight reset-synchronizer flops and the eight banks'
-test-hold flops are in no chain, and the test controller drives each domain's
-reset directly in test mode.
+clock is low. The eight reset-synchronizer flops and the banks' 16 test-hold
+flops are in no chain, and the test controller drives each domain's reset
+directly in test mode.
 
 Hand-off views
 --------------

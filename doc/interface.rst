@@ -383,8 +383,12 @@ shift        1         1       each flop on the test clock of its chain group
 capture      1         0       tclk0 for every flop
 ============ ========= ======= =================================================
 
-The SRAMs are deselected whenever ``test_mode`` is 1 and keep their contents.
-They stay deselected after test mode until the clk_sm domain's reset ends.
+The SRAMs are deselected whenever ``test_mode`` is 1. The banks keep their
+contents and stay deselected after test mode until the end of the first clk_sm
+domain reset that is in progress when ``test_mode`` falls or begins after it.
+A reset applied while ``test_mode`` is 1 does not count. The pending table
+holds no request across a clk_sm reset, so its macros are deselected only while
+``test_mode`` is 1.
 While ``test_mode`` is 1 each reset input acts on its domain directly, without
 the synchronizer, so the ready and valid outputs of a domain are low exactly
 while its reset input is low.

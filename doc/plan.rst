@@ -177,11 +177,16 @@ never switch a running clock.
 
 The SRAMs are deselected while ``test_mode`` is 1. When test mode ends, the
 LSU write stages, which have no reset so that a write accepted before a reset
-is still performed, and the copy queues hold scan data, and they would write
-a bank row at the first clk_sm edges. So each bank wrapper has a test-hold
-flop, set directly by ``test_mode`` and cleared at the first clk_sm edge after
-the domain's reset ends, which keeps the bank deselected until then. It is a
-DFFASRHQNx1 like the reset synchronizers' flops and stays out of scan.
+is still performed, and the copy queues hold scan data. They would write bank
+rows at the first clk_sm edges, and they go on writing through a reset. So
+each bank wrapper has two test-hold flops, both forced by ``test_mode``.
+``reset_seen`` is cleared by ``test_mode`` and set at a clk_sm edge with the
+domain's reset asserted. ``test_hold`` is set by ``test_mode`` and cleared at
+the first clk_sm edge with ``reset_seen`` set and the reset released, and the
+bank is deselected while it is set. A reset in test mode, which the tester
+drives freely, does not count, and by the end of a reset seen after test mode
+the write stages and the copy queue are empty. Both are DFFASRHQNx1 like the
+reset synchronizers' flops and stay out of scan.
 
 Timing budgets
 --------------
@@ -299,7 +304,7 @@ scan step runs in three parts:
 
 * After the floorplan every DFFHQN becomes an SDFHx1 of the same threshold
   voltage, its SI on a tie until stitching. The reset synchronizers' eight
-  asynchronous-reset flops and the eight test-hold flops have no scan twin
+  asynchronous-reset flops and the banks' 16 test-hold flops have no scan twin
   and stay out of the chains.
 * After the first global placement each clock-gate domain (a gate and all its
   registers) and each ungated register is placed along the L by its mean

@@ -251,11 +251,16 @@ Run                Stimulus                                                     
                    with that tag is outstanding. Run at each width too
 ``shift_power``,   every row of every bank written; clocks stopped low,         banks kept through test
 end                ``test_mode``, ``scan_en``; 400 ns of shift on ``tclk0..2``  mode, state that test
-                   and a capture on ``tclk0``, with clk_sm running and every    mode leaves behind
-                   other input random (the resets high seven times in eight);
-                   clocks stopped, both resets asserted, ``test_mode`` 0,
-                   clocks started, resets released; readback of the whole
-                   shared memory
+                   and a capture on ``tclk0``, with clk_sm and clk_fab running  mode leaves behind,
+                   and every other input random (the resets high seven times    resets before and after
+                   in eight); clocks stopped, both resets asserted,             ``test_mode`` falls
+                   ``test_mode`` 0, clocks started, resets released; readback
+                   of the whole shared memory. Then eight times: 100 ns of
+                   shift and a capture as before; clocks stopped, both resets
+                   high, every valid input and ``l1_req_ready`` low,
+                   ``test_mode`` 0; clocks started and both resets asserted
+                   after 2, 3, 5, 9, 17, 26, 33 or 40 clk_sm edges, then
+                   released; readback of the whole shared memory
 ``random``         10 random warps; copies of every size, random masks and      DR-2, every release
 (seeds 1, 2)       source sizes, coalesced, scattered, one-line and shared      bound, all of the above
                    global addresses and overlapping shared rows; commits,       at random
@@ -266,8 +271,8 @@ end                ``test_mode``, ``scan_en``; 400 ns of shift on ``tclk0..2``  
 ================== ============================================================ ==========================
 
 ``make bench-lanes4`` and ``make bench-lanes8`` run ``workload`` and
-``random`` (seed 3) at each width for DR-6, whichever is the default, and
-``lanes``, whose tags are one bit narrower at 8 lanes.
+``random`` (seed 3) at each width for DR-6, whichever is the default,
+``lanes``, whose tags are one bit narrower at 8 lanes, and ``shift_power``.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

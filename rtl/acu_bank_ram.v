@@ -12,16 +12,28 @@ module acu_bank_ram (
 
     // After test mode the LSU write stages, which have no reset, and the
     // copy queue hold whatever shift and capture left in them, and they
-    // would write a row at the first clk_sm edges. So the macro stays
-    // deselected from test mode until the domain's reset has ended. The flop
-    // is set directly by test_mode and, like the reset synchronizers, kept
+    // would write a row at the first clk_sm edges. The stages run on through
+    // a reset, so the macro stays deselected until the end of the first
+    // domain reset seen after test_mode falls. The tester drives the reset
+    // inputs freely in test mode, so test_mode clears reset_seen and a reset
+    // counts only at an edge with test_mode low. Both flops are set or
+    // cleared directly by test_mode and, like the reset synchronizers, kept
     // out of scan.
+    reg reset_seen;
     reg test_hold;
 
     always @(posedge clk or posedge test_mode) begin
         if (test_mode) begin
+            reset_seen <= 1'b0;
+        end else if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always @(posedge clk or posedge test_mode) begin
+        if (test_mode) begin
             test_hold <= 1'b1;
-        end else if (!rst) begin
+        end else if (reset_seen && !rst) begin
             test_hold <= 1'b0;
         end
     end

@@ -690,6 +690,12 @@ module acu_tb #(
     bit in_reset = fab_in_reset();
     bit ready_bus;
 
+    // In test mode the tester drives every input, the resets too.
+    if (test_mode !== 1'b0) begin
+      fab_low_in_cycle = fab_rst_n !== 1'b1;
+      return;
+    end
+
     if (fab_reset_acted && !in_reset && $isunknown({ahb_hreadyout, ahb_hresp}))
       fail("ahb_hreadyout or ahb_hresp unknown");
     if (fab_reset_acted && in_reset && ahb_hreadyout !== 1'b0)

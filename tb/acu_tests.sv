@@ -889,22 +889,17 @@
     end
   endtask
 
-  task automatic test_mode_exit();
-    int rows[$];
-    watchdog_cycles = 4000;
-    start_bench();
-    all_rows(rows);
-    init_rows(rows, 8'hff);
-    cycles(20);
-
-    // The RTL has no scan chains, so its registers take random state from
-    // clk_sm, which runs through shift and capture with the inputs random.
+  // Shift and a capture on tclk0, with clk_sm and clk_fab running and random
+  // values on the inputs. The RTL has no scan chains, so its registers take
+  // random state from the functional clocks. Every clock is stopped low after.
+  task automatic tester_shift_capture(real shift_ns);
     stop_functional_clocks();
     test_mode = 1'b1;
     #10.0;
     scan_en = 1'b1;
     #10.0;
     sm_clock_on = 1'b1;
+    fab_clock_on = 1'b1;
     tester_run = 1'b1;
     fork
       tester_inputs();
@@ -917,7 +912,7 @@
       test_clock(1, 3.333);
       test_clock(2, 6.667);
     join_none
-    #400.0;
+    #(shift_ns);
     shift_run = 1'b0;
     #20.0;
     @(negedge clk_sm);
@@ -928,10 +923,20 @@
     #5.0;
     tclk0 = 1'b0;
     #20.0;
-
-    // stop every clock, reset both domains, then leave test mode
     tester_run = 1'b0;
     stop_functional_clocks();
+  endtask
+
+  task automatic test_mode_exit();
+    int rows[$];
+    watchdog_cycles = 4000;
+    start_bench();
+    all_rows(rows);
+    init_rows(rows, 8'hff);
+    cycles(20);
+
+    // reset both domains, then leave test mode
+    tester_shift_capture(400.0);
     assert_sm_reset();
     assert_fab_reset();
     #10.0;
@@ -939,6 +944,38 @@
     #10.0;
     resets_after_test_mode();
 
+    readback(rows, 8'hff);
+  endtask
+
+  // Test mode left with both reset inputs high and the inputs idle. The
+  // clocks run for a few cycles before the resets are asserted, and the
+  // banks still hold every row written before test mode. A row that one
+  // exit changes stays changed, so one readback at the end covers them all.
+  task automatic test_mode_exit_late_reset();
+    int rows[$];
+    int delays[$] = '{2, 3, 5, 9, 17, 26, 33, 40};
+    watchdog_cycles = edge_count + 4000;
+    foreach (delays[k]) begin
+      tester_shift_capture(100.0);
+      sm_rst_n = 1'b1;
+      fab_rst_n = 1'b1;
+      cp_valid = 1'b0;
+      lsu_valid = '0;
+      l1_ret_valid = 1'b0;
+      l1_req_ready = 1'b0;
+      ahb_hsel = 1'b0;
+      #10.0;
+      test_mode = 1'b0;
+      #10.0;
+      l1_req_ready_percent = 0;
+      sm_clock_on = 1'b1;
+      fab_clock_on = 1'b1;
+      repeat (delays[k]) @(posedge clk_sm);
+      #(period_ns * 0.3);
+      resets_after_test_mode();
+      l1_req_ready_percent = 100;
+    end
+    all_rows(rows);
     readback(rows, 8'hff);
   endtask
 
@@ -2175,6 +2212,7 @@
       "shift_power": begin
         test_shift_power();
         test_mode_exit();
+        test_mode_exit_late_reset();
       end
       "dr_groups":      test_dr_groups();
       "dr_drain":       test_dr_drain();
