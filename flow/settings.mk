@@ -62,7 +62,10 @@ FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERx
 # last repair on the routed database
 ECO_ROUNDS = 3
 ECO_SETUP_MARGIN = 5
-ECO_HOLD_MARGIN = 2
+# The placer's extraction, which the repair uses, put the write clock of
+# regfile 1 4.4 ps earlier than the sign-off extraction did (R14), and its
+# hold slack of 3.7 ps became a miss. So hold is repaired to 6 ps.
+ECO_HOLD_MARGIN = 6
 # clock branches more than these ps after or before the median register
 # move up the tree or get a delay buffer of about CLOCK_ALIGN_DELAY ps, and
 # the clk_fab flops may trail their group by CLOCK_ALIGN_FAB ps
