@@ -357,20 +357,20 @@ checks are part of ``make ci``.
 ========================== ================== =====================
 Figure                     Value              Run
 ========================== ================== =====================
-coverage points            491 of 493, 2 left R13, ``r13-all``
+coverage points            495 of 497, 2 left R14, ``acu-func``
                            out with a reason
-mutants, all modules       26 of 30           R13, ``r13-all``
-mutants, control logic     18 of 20           R13, ``r13-all``
-twelve runs, Verilator     14.2 s             ``make bench``
-twelve runs, four-state    28.7 s             ``make bench-four-state``
+mutants, all modules       27 of 30           R14, ``acu-func``
+mutants, control logic     18 of 20           R14, ``acu-func``
+twelve runs, Verilator     8.8 s              ``make bench``
+twelve runs, four-state    12.3 s             ``make bench-four-state``
 ========================== ================== =====================
 
-The run times were taken on a shared machine with other jobs running, so they
-are upper figures. With the machine's 15 cores all busy the four-state runs
-took 42.6 s, over the bench's own 40 s budget. ``warp_groups`` takes about
-9.5 s of the 14.2 s. The coverage and mutant figures come from the sign-off
-command's coverage and mutant checks at 142dc8f (runs/r13_rtl_repairs.rst),
-the run times from commit 6808ecf.
+The coverage and mutant figures come from the whole functional sign-off run
+at e1ffc72 (runs/r14_test_exit.rst). The run times were taken at 4b95c00
+beside a layout run at eight threads, so they are upper figures for this
+machine. ``warp_groups`` takes about 4.8 s of the 8.8 s. On the machine of
+R13 (at 6808ecf) the four-state runs took 28.7 s, and 42.6 s with all 15
+cores busy, over the bench's own 40 s budget.
 
 One piece of RTL is excluded from coverage in ``signoff/acu.toml``: the clamp
 that keeps a tracker group count from going below zero. Each event that
@@ -447,7 +447,7 @@ What is not checked
   (a probe of the return unit's local takes at 6808ecf), because the free
   list keeps its next tag ready in a register. A mutant that leaves the
   local mark of tag 173 set after its pseudo-beat survives for that reason
-  (R13).
+  (mutant 29 of the R13 and R14 draws).
 * A slice's copy queue holding a row when test mode ends. The pending table is
   deselected in test mode, so no copy row forms there, and the end of
   ``shift_power`` exercises only the LSU write stages.
@@ -464,7 +464,7 @@ Mutants that no port test reaches
 
 Some mutants change nothing that the specification defines at the ports, or
 only after far more cycles than a run can take. They are left as survivors.
-The last column gives the survivors of ``build/signoff/acu-r11`` that each
+The last column gives the survivors of R14's draw (``acu-func``) that each
 row explains.
 
 ====================================== ============================================= ============
@@ -480,16 +480,17 @@ inverted in functional mode            while ``lsu_rvalid`` is low (in the runs,
                                        only in one cycle of the reset), and the
                                        data is defined only with ``lsu_rvalid``
                                        high
-SRAM select stuck at 1                 the macro is read while idle and the data is  9
-                                       not used, so only power changes
-regfile read enable stuck at 1         as above, for the pending table               13
+SRAM select stuck at 1                 the macro is read while idle and the data is  none in
+                                       not used, so only power changes               this draw
+regfile read enable stuck at 1         as above, for the pending table               12
 high bits of the 32-bit counts         ``RELEASES`` bit 12 needs 4,096 releases and  none in
 (``COPIES`` to ``RELEASES``)           the other counts more events still, too many  this draw
                                        for a short run
 ====================================== ============================================= ============
 
-For survivors 8, 9 and 13 a copy of the bench that prints every output in
-every cycle gave the same trace with and without the mutant in ``random``
+For the survivors of these three kinds in R11's draw (``acu-r11``, numbers
+8, 9 and 13) a copy of the bench that prints every output in every cycle
+gave the same trace with and without the mutant in ``random``
 (seed 1) and ``workload``, apart from the one cycle of survivor 8 noted
 above.
 
@@ -506,8 +507,9 @@ Up to R10 they stopped on an assertion in ``yosys-abc``, because the
 tracker's ``decode`` function was static and its inputs, read as variables
 written by two processes, gave nine nets two drivers (runs/r11_tracker_decode.rst).
 Since 44689c0 the function is automatic and the proofs run, but they
-decide none of the five: 91 and 94 stay undecided within the proof's time,
-and 8, 9 and 13 change more than the macros' idle pins in the proof's view.
+decided none of R11's five: 91 and 94 stayed undecided within the proof's
+time, and 8, 9 and 13 changed more than the macros' idle pins in the proof's
+view.
 
 The same change moved the control-logic draw by one mutant. The new one,
 109, holds ``head_full`` of bank 2 at 0, so a whole row that waits at the
@@ -517,6 +519,6 @@ reserved-cycle phase of ``dr_progress`` catches.
 
 Checkers bound to the clock-gate cell and to both macros, which held the
 gates and the SRAM selects to stated rules for reset, idle and test mode,
-caught all five. They were withdrawn, because the sign-off's design check
-fails a bench that reaches inside the design, and a bind does
-(runs/bench_pin_checks.rst). The five stay survivors.
+caught all five of R11. They were withdrawn, because the sign-off's design
+check fails a bench that reaches inside the design, and a bind does
+(runs/bench_pin_checks.rst). Such mutants stay survivors.

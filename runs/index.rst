@@ -44,6 +44,10 @@ R12   whole sign-off run at 93ec521     routed    +21.8     0.0        +8.1   0 
 R13   two RTL repairs (22a060a),        routed    +7.4      0.0        +9.5   0        0     18,350 um2
       rebuilt from synthesis, memory
       clock buffers moved (142dc8f)
+R14   test-mode exit repair           routed    +35.6     0.0        +6.3   0        0     18,169 um2
+      (4b95c00), rebuilt from
+      synthesis, hold repaired to 6 ps
+      (e1ffc72)
 ===== ================================= ========= ========= ========== ====== ======== ===== ===========
 
 From R04 on, WNS, TNS and hold are the worst over the three modes at SS and
@@ -98,16 +102,21 @@ Records
   synthesis, the memory clock buffers that the alignment stage now moves,
   and the sign-off checks on R13 (no whole run yet), with the excerpts
   r13_signoff_func.txt and r13_signoff_shift_ir.txt.
+* r14_test_exit.rst: the repair of the bank rows written when test mode
+  ends before the resets, the rebuild from synthesis, the hold miss of the
+  first whole run and the repair target that closed it, and the whole runs
+  of both variants on R14, with the excerpts r14_signoff_func.txt and
+  r14_signoff_shift.txt.
 * bench_pin_checks.rst: checks at the pins of the clock gates and the
   macros that caught the five surviving mutants, and why the sign-off's
   design check made us withdraw them.
-* signoff.csv: the main figures of the whole runs on R10 (acu-func and
-  acu-shift), written by the sign-off command (``signoff run ... --record``); later runs compare
-  their figures with it.
+* signoff.csv: the main figures of the whole runs on R14 (acu-func and
+  acu-shift), written by the sign-off command (``signoff run ...
+  --record``); later runs compare their figures with it.
 
 Picture
 -------
 
-acu_routed.png is R13's final layout, drawn from its DEF by ``make
+acu_routed.png is R14's final layout, drawn from its DEF by ``make
 final-picture`` (flow/picture.tcl) at 0.25 um a pixel with fill and supplies
 hidden. acu_placed.png is R02's placed design.
