@@ -75,7 +75,10 @@ own checks   ``make scan-shift four-state-reset               05:37 to 05:44 bel
 ============ ================================================ ============== ==========================
 
 The two whole runs ran side by side with the shift variant at four jobs,
-which kept both within the machine's memory.
+which kept both within the machine's memory. After them, ``make handoff``
+built every hand-off view of R14 and its own checks passed (13 items and
+the three SDC files), and a local run of ``.ci/run`` at d4a97bb, with an
+empty home folder, passed in 331 s.
 
 Results
 -------
