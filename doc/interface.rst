@@ -223,8 +223,11 @@ earlier than two cycles after the wait is accepted, and:
   lands within 12 + 3n cycles of its last beat, for n requests.
 
 A warp must not send a second wait before the first has released. If it does,
-the second replaces the first and one release is given. Copies and commits of
-a warp with a pending wait are handled normally.
+the second replaces the first and one release is given, or two when the first
+wait's release comes in the first or second cycle after the second wait is
+accepted. Each of the two then comes at a time that the rules above allow for
+its own wait. Copies and commits of a warp with a pending wait are handled
+normally.
 
 Data visible to the LSU
 ~~~~~~~~~~~~~~~~~~~~~~~
